@@ -27,8 +27,21 @@ period_ns = 1.953125
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
+name = "clk_a"
+modes = ["REALTIME"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
 name = "clk_scan"
-modes = ["PLAYBACK", "REALTIME"]
+modes = ["PLAYBACK"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["REALTIME"]
 optional = true
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.060]
@@ -127,3 +140,8 @@ min = 320
 figure = "products_per_lag_margin"
 value = "bench_products_per_cycle - 8 * bench_lags"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 16670
+max = 16671
