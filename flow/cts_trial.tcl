@@ -4,93 +4,14 @@ load_design
 set block [ord::get_db_block]
 set report_file $run_dir/4_cts_report.txt
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc clock_arrival {pin} {
   return [get_property [sta::find_pin $pin] arrival_max_rise]
 }
 
 if {$::env(CTS_STEP) eq "build"} {
-  # ROOT AND SINKS
-  set source_pin [get_property [get_clocks $clock_root_net] sources]
-  set root_name [get_full_name [get_nets -of_objects $source_pin]]
-  set root [$block findNet $root_name]
-  lassign [list [$block getCoreArea]] core
-  set x0 [ord::dbu_to_microns [$core xMin]]
-  set width [ord::dbu_to_microns [$core dx]]
-  set middle [ord::dbu_to_microns [$core yCenter]]
-
-  # Sinks go to the nearest of eight taps along the row. Clock gates hang on the trunk
-  # one level above their tap, since their own trees add about a tap's delay.
-  set slices 8
-  set loads [dict create]
-  set gates [dict create]
-  foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set x [ord::dbu_to_microns [[[$iterm getInst] getBBox] xCenter]]
-    set slice [expr {min($slices - 1, max(0, int(($x - $x0) / ($width / $slices))))}]
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      dict lappend gates $slice $iterm
-    }
-    dict lappend loads $slice [pin_name $iterm]
-  }
-
   # TRUNK
-  # A binary trunk along the middle of the row: each level sits halfway between the two
-  # below it, so every tap is the same distance from the root. The buffer command adds a
-  # number to each name, so names are read back from the cells it returns.
-  proc add_trunk_buffer {net pins x y name} {
-    global clock_root_buffer block
-    set inst [get_full_name [insert_buffer -buffer_cell $clock_root_buffer -net $net -load_pins $pins \
-      -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_]]
-    return [list $inst [[[$block findInst $inst] findITerm Y] getNet]]
-  }
-
-  set level_count [expr {int(log($slices) / log(2))}]
-  set below {}
-  set tap_nets {}
-  set tap_buffers [dict create]
-  for {set k 0} {$k < $slices} {incr k} {
-    if {![dict exists $loads $k]} {
-      continue
-    }
-    set x [expr {$x0 + (2 * $k + 1) * $width / (2 * $slices)}]
-    lassign [add_trunk_buffer $root_name [lmap pin [dict get $loads $k] {sta::find_pin $pin}] $x $middle clk_trunk_${level_count}_$k] inst net
-    lappend tap_nets [$net getName]
-    dict set tap_buffers $k $inst
-    lappend below [list $x $inst]
-  }
-  set trunk_nets [list $root_name]
-  for {set level [expr {$level_count - 1}]} {$level >= 0} {incr level -1} {
-    set above {}
-    for {set i 0} {$i < [llength $below]} {incr i 2} {
-      set pair [lrange $below $i [expr {$i + 1}]]
-      set x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2.0}]
-      lassign [add_trunk_buffer $root_name [lmap entry $pair {sta::find_pin [lindex $entry 1]/A}] \
-        $x $middle clk_trunk_${level}_[expr {$i / 2}]] inst net
-      lappend trunk_nets [$net getName]
-      lappend above [list $x $inst]
-    }
-    set below $above
-  }
-
-  # Clock gates drive nets of their own, which get trees only if listed.
-  set gated_nets {}
-  dict for {slice iterms} $gates {
-    set trunk_net [[[$block findInst [dict get $tap_buffers $slice]] findITerm A] getNet]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $trunk_net
-      set output [[[$iterm getInst] findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend gated_nets [$output getName]
-      }
-    }
-  }
+  set trunk [build_clock_trunk 0]
+  dict with trunk {}
 
   # LAYERS AND SPACING
   # The trunk is meant for M6 and the branches for M7, at twice the usual spacing. OpenROAD

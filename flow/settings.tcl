@@ -344,6 +344,150 @@ proc stage_report {stage label {access a}} {
   close $handle
 }
 
+# CLOCK TRUNK
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && [regexp {^(DFF|SDF|DLL|DHL)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Moves a point sideways out of any macro and its keep-out, to the nearer side.
+proc clear_of_macros {x y} {
+  global macro_halo_x macro_halo_y
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo_x - 0.5}]
+      set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo_x + 0.5}]
+      set y0 [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo_y}]
+      set y1 [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo_y}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+proc add_trunk_buffer {net pins x y name} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set inst [get_full_name [insert_buffer -buffer_cell $clock_root_buffer -net $net -load_pins $pins \
+    -location [clear_of_macros $x $y] -buffer_name ${name}_ -net_name ${name}_]]
+  return [list $inst [[[$block findInst $inst] findITerm Y] getNet]]
+}
+
+# Builds the clk_core trunk and returns its nets and taps as a dict. Sinks go to the
+# nearest of eight taps along the row, on a binary trunk along its middle: each level
+# sits halfway between the two below it, so every tap is the same distance from the
+# root. A buffer that would land in a macro or its keep-out stands beside it instead.
+# The buffer command adds a number to each name, so names are read back from the cells
+# it returns. With hold_macros set, the register files come off the root and are
+# returned, so that the tree builder does not give them a macro tree of their own.
+# Clock gates hang on the trunk one level above their tap, since their own trees add
+# about a tap's delay, and gated nets get trees only if they are listed.
+proc build_clock_trunk {hold_macros} {
+  global clock_root_net
+  set block [ord::get_db_block]
+  set source_pin [get_property [get_clocks $clock_root_net] sources]
+  set root_name [get_full_name [get_nets -of_objects $source_pin]]
+  set root [$block findNet $root_name]
+  set core [$block getCoreArea]
+  set x0 [ord::dbu_to_microns [$core xMin]]
+  set width [ord::dbu_to_microns [$core dx]]
+  set middle [ord::dbu_to_microns [$core yCenter]]
+
+  # SINKS
+  set slices 8
+  set loads [dict create]
+  set gates [dict create]
+  set macro_pins {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$hold_macros && [[$inst getMaster] isBlock]} {
+      lappend macro_pins [list $inst [[$iterm getMTerm] getName]]
+      $iterm disconnect
+      continue
+    }
+    set x [ord::dbu_to_microns [[$inst getBBox] xCenter]]
+    set slice [expr {min($slices - 1, max(0, int(($x - $x0) / ($width / $slices))))}]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend gates $slice $iterm
+    }
+    dict lappend loads $slice [pin_name $iterm]
+  }
+  puts "$clock_root_net sinks: [llength [concat {*}[dict values $loads]]] on the taps, [llength $macro_pins] macro clock pins held back"
+
+  # TAPS AND LEVELS
+  set level_count [expr {int(log($slices) / log(2))}]
+  set below {}
+  set tap_nets {}
+  set tap_buffers [dict create]
+  for {set k 0} {$k < $slices} {incr k} {
+    if {![dict exists $loads $k]} {
+      continue
+    }
+    set x [expr {$x0 + (2 * $k + 1) * $width / (2 * $slices)}]
+    lassign [add_trunk_buffer $root_name [lmap pin [dict get $loads $k] {sta::find_pin $pin}] $x $middle clk_trunk_${level_count}_$k] inst net
+    lappend tap_nets [$net getName]
+    dict set tap_buffers $k $inst
+    lappend below [list $x $inst]
+  }
+  set trunk_nets [list $root_name]
+  for {set level [expr {$level_count - 1}]} {$level >= 0} {incr level -1} {
+    set above {}
+    for {set i 0} {$i < [llength $below]} {incr i 2} {
+      set pair [lrange $below $i [expr {$i + 1}]]
+      set x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2.0}]
+      lassign [add_trunk_buffer $root_name [lmap entry $pair {sta::find_pin [lindex $entry 1]/A}] \
+        $x $middle clk_trunk_${level}_[expr {$i / 2}]] inst net
+      lappend trunk_nets [$net getName]
+      lappend above [list $x $inst]
+    }
+    set below $above
+  }
+
+  # CLOCK GATES
+  set gated_nets {}
+  dict for {slice iterms} $gates {
+    set trunk_net [[[$block findInst [dict get $tap_buffers $slice]] findITerm A] getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $trunk_net
+      set output [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend gated_nets [$output getName]
+      }
+    }
+  }
+  return [dict create root_name $root_name middle $middle trunk_nets $trunk_nets tap_nets $tap_nets \
+    gated_nets $gated_nets macro_pins $macro_pins]
+}
+
 # ROUTING CAPACITY
 set route_adjustments {M2 0.40 M3 0.30 M4-M5 0.20 M6 0.0 M7 0.20}
 
