@@ -27,6 +27,8 @@ module sram_tb;
 
     // REFERENCE
     logic [63:0] model [0:127];
+    logic [63:0] expected = 'x;  // last word read, held into the next phase
+    bit          unknown = 1'b1;
     int          errors = 0;
     int          reads = 0;
     int          collisions = 0;
@@ -50,10 +52,11 @@ module sram_tb;
     endfunction
 
     // The small model is checked only in the phase that keeps every address
-    // below 64, where both models see the same accesses.
+    // below 64, where both models see the same accesses. It is checked from
+    // that phase's first read on, because until then it holds a word that the
+    // other phase read.
     task automatic run(int words, int cycles);
-        logic [63:0] expected = 'x;
-        bit          unknown = 1'b1;
+        bit small_read = 1'b0;
         @(negedge clk);
         for (int word = 0; word < words; word++) begin
             wen = 1'b1;
@@ -77,6 +80,7 @@ module sram_tb;
                 unknown = wen && raddr == waddr;
                 collisions += unknown;
                 expected = model[raddr];
+                small_read = 1'b1;
             end else begin
                 holds++;
             end
@@ -84,7 +88,7 @@ module sram_tb;
                 model[waddr] = (model[waddr] & ~wmask) | (wdata & wmask);
             end
             compare("fakeregfile_128x64", rdata_large, expected, unknown, cycle);
-            if (words <= 64) begin
+            if (words <= 64 && small_read) begin
                 compare("fakeregfile_64x64", rdata_small, expected, unknown, cycle);
             end
             @(negedge clk);
