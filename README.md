@@ -75,7 +75,7 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make gds` | synthesis to GDS in `build/corr_slice/` |
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF for SS, TT and FF, SDCs |
 | `make signoff` | rebuilds everything, runs the project's own scripts and the whole sign-off |
-| `make clock_figures vt_share check_floorplan scan_shift sims latency` | the project's own checks |
+| `make clock_figures vt_share check_floorplan scan_shift sims unit_sims latency` | the project's own checks |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
