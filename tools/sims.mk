@@ -11,7 +11,7 @@ SIM_MACROS = $(abspath $(wildcard macros/*.v))
 SIM_RTL = $(abspath $(RTL_SOURCES))
 SIM_INCLUDE_DIRS = $(abspath tests/common)
 
-.PHONY: sims switch_sim_rtl switch_sim_netlist reset_sim_rtl reset_sim_netlist
+.PHONY: sims switch_sims switch_sim_rtl switch_sim_netlist reset_sim_rtl reset_sim_netlist
 .PHONY: unit_sims unit_sim_correlator unit_sim_decimator unit_sim_sram
 
 # The kit models its RVT cells only. LVT and SLVT cells share their logic, so renamed
@@ -53,8 +53,17 @@ reset_sim_rtl:
 reset_sim_netlist:
 	$(call simulate,reset_netlist,reset_x_tb,tests/reset_x/reset_x_tb.sv,$(abspath $(SIM_NETLIST)),RESET_X PASS,-DNETLIST)
 
+# Each seed starts clk_b at another phase to clk_a. Overlapping enables show as a short
+# phase only at some phases, so the switch runs at eight.
+SWITCH_SEEDS ?= 1 2 3 4 5 6 7 8
+SWITCH_TARGETS ?= switch_sim_rtl switch_sim_netlist
+
+switch_sims:
+	@status=0; for seed in $(SWITCH_SEEDS); do for target in $(SWITCH_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target SIM_SEED=$$seed || { echo "$$target seed $$seed failed"; status=1; }; done; done; exit $$status
+
 sims:
-	@status=0; for target in switch_sim_rtl switch_sim_netlist reset_sim_rtl reset_sim_netlist; do \
+	@status=0; for target in switch_sims reset_sim_rtl reset_sim_netlist unit_sims; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; exit $$status
 
 # UNIT BENCHES
