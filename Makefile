@@ -68,7 +68,7 @@ define check
 	  exit $$status
 endef
 
-.PHONY: all synth floorplan place cts_trial cts route final gds ci_flow picture check_floorplan clock_figures vt_share outline clean FORCE
+.PHONY: all synth floorplan place cts_trial cts route final gds ci_flow picture check_floorplan clock_figures vt_share worst_paths outline clean FORCE
 all: place
 
 # SYNTHESIS
@@ -222,6 +222,14 @@ VT_DB ?= $(RUN_DIR)/6_final.odb
 SLVT_LIMIT ?= 25
 vt_share: $(if $(filter $(RUN_DIR)/%,$(VT_DB)),$(VT_DB))
 	$(call check,scripts/vt_share.tcl,vt_share,CHECK_DB=$(VT_DB) SLVT_LIMIT=$(SLVT_LIMIT))
+
+# Worst setup and hold paths of each mode and corner, as a table for the run records.
+# PATHS_SPEF_DIR may name a folder of SS.spef, TT.spef and FF.spef, such as sign-off's,
+# to time those parasitics in place of the router's extraction.
+PATHS_DB ?= $(RUN_DIR)/6_final.odb
+PATHS_SPEF_DIR ?=
+worst_paths: $(if $(filter $(RUN_DIR)/%,$(PATHS_DB)),$(PATHS_DB))
+	$(call check,scripts/worst_paths.tcl,worst_paths,CHECK_DB=$(PATHS_DB) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR))
 
 # PICTURES
 picture: $(RUN_DIR)/3_place.png
