@@ -75,7 +75,8 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make gds` | synthesis to GDS in `build/corr_slice/` |
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF for SS, TT and FF, SDCs |
 | `make signoff` | rebuilds everything, runs the project's own scripts and the whole sign-off |
-| `make clock_figures vt_share check_floorplan scan_shift sims unit_sims latency` | the project's own checks |
+| `make clock_figures vt_share check_floorplan scan_shift sims latency` | the project's own checks |
+| `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
