@@ -231,6 +231,18 @@ PATHS_SPEF_DIR ?=
 worst_paths: $(if $(filter $(RUN_DIR)/%,$(PATHS_DB)),$(PATHS_DB))
 	$(call check,scripts/worst_paths.tcl,worst_paths,CHECK_DB=$(PATHS_DB) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR))
 
+# FAULTS
+# Plants a fault from tests/faults in a database, in place, for the sign-off's fault entries.
+FAULT_DB ?=
+FAULT_SCRIPT ?=
+FAULT_CHAINS ?= $(dir $(FAULT_DB))scan_chains.txt
+.PHONY: fault_db
+fault_db:
+	@test -s "$(FAULT_DB)" || { echo "fault_db: no database $(FAULT_DB)"; exit 1; }
+	@test -s "$(FAULT_SCRIPT)" || { echo "fault_db: no script $(FAULT_SCRIPT)"; exit 1; }
+	FAULT_DB=$(FAULT_DB) FAULT_CHAINS=$(FAULT_CHAINS) $(PNR) $(FAULT_SCRIPT) > $(FAULT_DB).fault.log 2>&1 || { tail -20 $(FAULT_DB).fault.log; exit 1; }
+	@grep '^fault:' $(FAULT_DB).fault.log
+
 # PICTURES
 picture: $(RUN_DIR)/3_place.png
 

@@ -136,3 +136,41 @@ reason = "held configuration set, still while the commit request is high and loa
 scheme = "qualified"
 from = ["u_cfg_cross.snapshot_held*"]
 reason = "held status snapshot, still for 255 clk_core cycles after its toggle and loaded on a change of the synchronized toggle"
+
+# FAULTS
+# Each of the project's own checks, shown failing on a planted fault in every run.
+[[fault]]
+name = "late_leaf_clock"
+build = "make fault_db FAULT_DB=build/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/slow_leaf.tcl THREADS=1"
+command = "make clock_figures CLOCK_DB=build/corr_slice/6_final.odb THREADS=4"
+says = "2 failed"
+needs = ["build/corr_slice/6_final.odb"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "make fault_db FAULT_DB=build/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/all_slvt.tcl THREADS=1"
+command = "make vt_share VT_DB=build/corr_slice/6_final.odb THREADS=1"
+says = "FAIL SLVT share"
+needs = ["build/corr_slice/6_final.odb"]
+
+[[fault]]
+name = "scan_flop_left_out"
+build = "make fault_db FAULT_DB=build/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/skip_scan_flop.tcl THREADS=1"
+command = "make scan_shift EQUIV_DB=build/corr_slice/6_final.odb THREADS=4"
+says = "scan shift: 15 passed, 1 failed"
+needs = ["build/corr_slice/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/switch_overlap.patch"
+command = "make switch_sims SWITCH_TARGETS=switch_sim_rtl"
+says = "SWITCH FAIL"
+
+[[fault]]
+patch = "tests/faults/request_sync_clear.patch"
+command = "make reset_sim_rtl"
+says = "RESET_X FAIL"
+
+[[fault]]
+patch = "tests/faults/late_product.patch"
+command = "make latency"
+says = "LATENCY FAIL: group 3 loads its product 7 cycles"
