@@ -302,52 +302,82 @@ doc/images/layout.png: $(RUN_DIR)/final.png
 	convert $< -resize 1200x -colors 64 $@
 
 # HAND-OFF VIEWS
-# The final layout's GDS, netlist, abstract, constraints, and a timing model and
-# parasitics for each corner, under views/. A missing or empty view fails the target.
+# The final layout's GDS, netlist, abstract and parasitics, and for each mode its
+# resolved constraints and a timing model at each corner. A missing or empty view fails
+# the target. VIEW_DB, VIEW_DEF, VIEW_NETLIST and VIEW_GDS may name another build's layout.
 VIEW_DIR = $(RUN_DIR)/views
+VIEW_WORK = $(RUN_DIR)/views_work
+VIEW_MODES ?= playback realtime shift
 VIEW_CORNERS ?= ss tt ff
-VIEW_SDCS = $(addprefix $(VIEW_DIR)/sdc/,$(sort $(wildcard constraints/*.sdc)))
+VIEW_DB ?= $(RUN_DIR)/6_final.odb
+VIEW_DEF ?= $(RUN_DIR)/final.def
+VIEW_NETLIST ?= $(RUN_DIR)/final.v
+VIEW_GDS ?= $(RUN_DIR)/final.gds
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(DESIGN)_$(mode).sdc) \
+  $(addprefix $(VIEW_DIR)/sdc/,$(sort $(wildcard constraints/*.sdc)))
 VIEW_FILES = $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef $(VIEW_SDCS) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)
-
-# The timing models are of PLAYBACK, the main mode, in which clk_a drives the core at
-# 1.0 GHz and the port budgets are tightest. REALTIME runs the same paths at half the rate.
-# They read a copy without set_driving_cell, so that only the top's own drivers set the
-# slews at the ports.
-MODEL_MODE_SDC = constraints/playback.sdc
-MODEL_SDC = $(RUN_DIR)/views_work/$(notdir $(basename $(MODEL_MODE_SDC)))_model.sdc
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef) $(VIEW_MODELS)
+upper = $(shell echo $(1) | tr a-z A-Z)
 
 .PHONY: views
 views: $(VIEW_FILES)
 	@status=0; for file in $(VIEW_FILES); do \
 	  if [ -s $$file ]; then echo "view $$file"; else echo "views: $$file is missing or empty"; status=1; fi; done; exit $$status
 
-$(VIEW_DIR)/$(DESIGN).gds: $(RUN_DIR)/final.gds
+$(VIEW_DIR)/$(DESIGN).gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(DESIGN).v: $(RUN_DIR)/final.v
+$(VIEW_DIR)/$(DESIGN).v: $(VIEW_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract is checked against the final DEF's pins and supply straps.
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_DEF) flow/views.tcl scripts/check_lef.py
+	@mkdir -p $(@D)
+	$(call pnr,flow/views.tcl,views_lef,VIEW_LEF=$@ IN_DB=$(VIEW_DB))
+	python3 scripts/check_lef.py --lef $@ --def $(VIEW_DEF) --blocked M1-M7 --strap-layers M8 M9
+
+# One extraction serves every corner.
+$(VIEW_WORK)/$(DESIGN).spef: $(VIEW_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	$(call pnr,flow/views.tcl,views_spef,VIEW_SPEF=$@ IN_DB=$(VIEW_DB))
+
+$(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_WORK)/$(DESIGN).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The source files keep each exception's reason. The resolved file of each mode is
+# written by the timer after reading the mode on the final layout at SS, so its port
+# budgets count from the reference pins that the constraints pick at that corner.
 $(VIEW_DIR)/sdc/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(DESIGN).lef: $(RUN_DIR)/6_final.odb flow/views.tcl
+VIEW_SDC_CORNER = ss
+$(VIEW_DIR)/sdc/$(DESIGN)_%.sdc: constraints/%.sdc $(sort $(wildcard constraints/*.sdc)) $(VIEW_DB) $(VIEW_WORK)/$(DESIGN).spef flow/views.tcl
 	@mkdir -p $(@D)
-	$(call pnr,flow/views.tcl,views_lef,VIEW_DIR=$(VIEW_DIR) VIEW_LEF=$@ IN_DB=$<)
+	$(call pnr,flow/views.tcl,views_sdc_$*,VIEW_MODE=$(call upper,$*) VIEW_CORNER=$(call upper,$(VIEW_SDC_CORNER)) IN_DB=$(VIEW_DB) \
+	  VIEW_PARASITICS=$(VIEW_WORK)/$(DESIGN).spef SDC_FILE=$< VIEW_SDC=$@)
 
-$(MODEL_SDC): $(MODEL_MODE_SDC) $(sort $(wildcard constraints/*.sdc))
+# The models read the mode without set_driving_cell, since the model writer counts the
+# clock port's driver into every arc.
+$(VIEW_WORK)/%_model.sdc: constraints/%.sdc $(sort $(wildcard constraints/*.sdc))
 	@mkdir -p $(@D)
 	@grep -q '^set_driving_cell' $< || { echo "$<: no set_driving_cell line to take out"; exit 1; }
 	sed -e '/^set_driving_cell/d' $< > $@
 	@sourced=$$(sed -n 's/^source \(constraints\/[a-z_]*\.sdc\)$$/\1/p' $<); \
 	  if grep -n 'set_driving_cell' $@ $$sourced; then echo "$@: driving cells remain"; rm -f $@; exit 1; fi
 
-$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(RUN_DIR)/6_final.odb $(MODEL_SDC) flow/views.tcl
-	@mkdir -p $(@D)
-	$(call pnr,flow/views.tcl,views_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) IN_DB=$< SDC_FILE=$(MODEL_SDC))
+# $(1) mode, $(2) corner
+define view_model
+$(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DB) $(VIEW_WORK)/$(DESIGN).spef $(VIEW_WORK)/$(1)_model.sdc flow/views.tcl
+	@mkdir -p $$(@D)
+	$$(call pnr,flow/views.tcl,views_$(1)_$(2),VIEW_MODE=$(call upper,$(1)) VIEW_CORNER=$(call upper,$(2)) IN_DB=$(VIEW_DB) \
+	  VIEW_PARASITICS=$(VIEW_WORK)/$(DESIGN).spef SDC_FILE=$(VIEW_WORK)/$(1)_model.sdc VIEW_LIB=$$@)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
 # LATENCY
 include tools/latency.mk
