@@ -320,7 +320,7 @@ VIEW_FILES = $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DES
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef) $(VIEW_MODELS)
 upper = $(shell echo $(1) | tr a-z A-Z)
 
-.PHONY: views
+.PHONY: views views_commit compare_models
 views: $(VIEW_FILES)
 	@status=0; for file in $(VIEW_FILES); do \
 	  if [ -s $$file ]; then echo "view $$file"; else echo "views: $$file is missing or empty"; status=1; fi; done; exit $$status
@@ -378,6 +378,24 @@ $(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DB) $(VIEW_WORK)/$(DESIGN).spef $(VI
 	  VIEW_PARASITICS=$(VIEW_WORK)/$(DESIGN).spef SDC_FILE=$(VIEW_WORK)/$(1)_model.sdc VIEW_LIB=$$@)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# MODEL CHECK
+# Reads each model back with its mode's resolved constraints and compares port arcs with
+# the block's flat timing at the same corner. COMPARE_MODEL_DIR can point at other models.
+COMPARE_MODEL_DIR ?= $(VIEW_DIR)
+COMPARE_BOUND_PS ?= 5
+COMPARE_BOUND_SHARE ?= 0.02
+compare_models: $(VIEW_MODELS) $(VIEW_SDCS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
+	$(call check,scripts/compare_models.tcl,compare_models,IN_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) MODEL_DIR=$(COMPARE_MODEL_DIR) \
+	  VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" SDC_CORNER=$(VIEW_SDC_CORNER) BOUND_PS=$(COMPARE_BOUND_PS) BOUND_SHARE=$(COMPARE_BOUND_SHARE))
+
+# COMMITTED VIEWS
+# The abstract and each mode's SS and FF models are committed under views/, copied from
+# a build of the signed-off layout by this target.
+COMMITTED_VIEWS = $(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
+views_commit: views
+	@mkdir -p views
+	@for view in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$view views/$$view; echo "views/$$view"; done
 
 # LATENCY
 include tools/latency.mk
