@@ -9,29 +9,233 @@ views are built by ``make views`` and the pin order of both neighbors is in
 Views
 -----
 
+``make views`` builds every view from the final layout into
+``build/corr_slice/views/``, one timing session for each mode and corner. The
+SS and FF models of each mode and the LEF are committed under ``views/`` by
+``make views_commit``, which copies them from a build of the signed-off
+layout. Each Liberty, LEF and SDC view names ``flow/views.tcl`` and
+``make views`` in its first line.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``corr_slice.gds``
      - routed and filled layout; the seven register-file macros are empty
        cells to be replaced by their layouts at the chip level
-   * - LEF
-     - abstract of the block, 313.416 x 53.190 um, pins on their edges,
-       every layer from M1 to M9 blocked over the block
-   * - Liberty
-     - timing models for SS, TT and FF in PLAYBACK, each written in a session
-       of its own from constraints without driving cells
-   * - Netlist, SPEF
-     - final netlist without fillers and taps, parasitics per corner
-   * - SDC
-     - the three mode files and what they source
+   * - ``corr_slice.lef``
+     - abstract, 313.416 x 53.190 um, with the layout's signal pins on M4
+       and M5; M1 to M7 are blocked over the whole block, and the M8 and M9
+       straps are the ``VDD`` and ``VSS`` pins
+   * - ``corr_slice.v``
+     - final netlist without fillers and taps
+   * - ``corr_slice_ss.spef``, ``_tt``, ``_ff``
+     - parasitics of the routed layout; ASAP7's rules hold one model, so the
+       three files are the same extraction
+   * - ``corr_slice_playback_ss.lib``, ``_tt``, ``_ff``
+     - timing model for PLAYBACK, ports timed to ``clk_a``
+   * - ``corr_slice_realtime_ss.lib``, ``_tt``, ``_ff``
+     - timing model for REALTIME, ports timed to ``clk_b``
+   * - ``corr_slice_shift_ss.lib``, ``_tt``, ``_ff``
+     - timing model for SHIFT, ports timed to ``clk_scan``
+   * - ``sdc/corr_slice_playback.sdc``, ``_realtime``, ``_shift``
+     - each mode's constraints as the timer reads them on the final layout at
+       SS, with every figure and reference pin written out
+   * - ``sdc/constraints/*.sdc``
+     - the source constraints, which give the reason for each exception
 
-The PLAYBACK model is the one to time the chip with, because it is the
-mode with the shortest period. The models leave out exceptions that end on
-inner pins (the lockup latch paths), so they are slightly tighter than the
-block's own sign-off.
+The chip is timed in each mode with that mode's model, one corner per scene.
+A PLAYBACK model cannot stand in for the other modes, because in REALTIME the
+ports belong to ``clk_b`` and in SHIFT to ``clk_scan``. The corners are the
+ASAP7 libraries at SS (0.63 V, 100 C), TT and FF. The register files have a
+typical view only, which serves every corner under a derate of 10%.
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each model is written in a session of its own, with only its corner's
+  libraries loaded. With several corners loaded, the fast model would take
+  the slow clock-to-output and hide hold misses at the top.
+- The models read the mode's constraints without ``set_driving_cell``,
+  because the model writer would count the clock port's driver into every
+  arc. The chip's own drivers set the slews at the pins.
+- One extraction is written as SPEF and read back by every session, so the
+  models, the SPEF view and the resolved constraints rest on the same
+  parasitics.
+- The resolved SDC of each mode is written by the timer after the source
+  files are read on the final layout at SS. Its port budgets count from the
+  reference pins that the constraints pick at SS. At TT and FF the source
+  files pick other pins, which moved the block's worst slack by up to 0.9 ps.
+- The LEF is checked against the final DEF by ``scripts/check_lef.py``, pin
+  by pin and shape by shape, and every M8 and M9 strap must lie in a pin
+  shape of its net. The build fails on any difference.
+
+A model's setup, hold and recovery checks include the block's derates, and
+its clock-to-output arcs do not. The chip must therefore time the models with
+the same global derates as the block (``set_timing_derate -early 0.95`` and
+``-late 1.05``). Without them the ``lag_data`` outputs came out 16 to 19 ps
+early at SS in PLAYBACK.
+
+Model check
+~~~~~~~~~~~
+
+``make compare_models`` reads each model back with its mode's resolved SDC
+and compares it with the block's flat timing at the same corner. The compared
+ports are timed from the mode's port clock with no budget, for setup and for
+hold: ``smp_data``, ``lag_ready`` (to the output register) and ``lag_data``.
+For each bus the bit with the largest difference is shown. A difference
+fails above 5 ps or 2% of the flat arrival, whichever is larger. The 5 ps is
+a sixth of the PLAYBACK setup uncertainty and leaves room for the table
+interpolation of the model, and the 2% serves the longer REALTIME and SHIFT
+paths. The same run compares the block's worst slack under the resolved and
+the source constraints at SS, where they must agree within 0.5 ps.
+
+The development run on the layout of run 004 gave these largest
+differences (model minus flat, in ps) over all compared bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Resolved SDC, setup / hold
+   * - PLAYBACK
+     - SS
+     - -0.4 (``lag_data[17]``)
+     - +0.1 (``smp_data[49]``)
+     - 0.0 / 0.0
+   * - PLAYBACK
+     - TT
+     - -0.4 (``lag_data[17]``)
+     - -0.1 (``lag_data[51]``)
+     - -0.9 / -0.2, not judged
+   * - PLAYBACK
+     - FF
+     - -0.2 (``lag_data[53]``)
+     - -0.1 (``lag_data[9]``)
+     - 0.0 / -0.3, not judged
+   * - REALTIME
+     - SS
+     - -0.5 (``lag_data[17]``)
+     - +0.1 (``smp_data[33]``)
+     - 0.0 / 0.0
+   * - REALTIME
+     - TT
+     - -0.4 (``lag_data[17]``)
+     - -0.1 (``lag_data[51]``)
+     - 0.0 / -0.2, not judged
+   * - REALTIME
+     - FF
+     - -0.2 (``lag_data[11]``)
+     - -0.1 (``lag_data[15]``)
+     - 0.0 / -0.3, not judged
+   * - SHIFT
+     - SS
+     - -0.2 (``lag_data[17]``)
+     - -0.2 (``lag_data[17]``)
+     - 0.0 / 0.0
+   * - SHIFT
+     - TT
+     - -0.2 (``lag_data[17]``)
+     - -0.2 (``lag_data[60]``)
+     - 0.0 / -0.2, not judged
+   * - SHIFT
+     - FF
+     - -0.2 (``lag_data[53]``)
+     - -0.2 (``lag_data[13]``)
+     - 0.0 / -0.3, not judged
+
+Every compared arc of every model lies within 0.5 ps of flat timing.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every mode reads ``common.sdc``, so the exceptions below hold in all three
+modes. Each ``set_max_delay`` is 1000 ps with ``-ignore_clock_latency``, and
+each comes with a ``set_false_path -hold`` over the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Reason
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - any
+     - The resets assert asynchronously, and each release passes a reset
+       synchronizer, which takes any arrival.
+   * - ``mode_sel``
+     - any
+     - The pin is asynchronous and enters through two-stage synchronizers on
+       ``clk_core``, ``clk_a`` and ``clk_b``.
+   * - ``u_clock_mux.u_enable_a.u_flop``
+     - ``u_clock_mux.u_other_sync_b.stage_1*``
+     - The ``clk_a`` enable passes its state to ``clk_b`` through a
+       two-stage synchronizer.
+   * - ``u_clock_mux.u_enable_b.u_flop``
+     - ``u_clock_mux.u_other_sync_a.stage_1*``
+     - The ``clk_b`` enable crosses to ``clk_a`` in the same way.
+   * - ``u_clock_mux.u_enable_b.u_flop``
+     - ``u_int.u_source_sync.stage_1*``
+     - The ``clk_b`` enable tells the core which source runs, through a
+       synchronizer on ``clk_core``.
+   * - ``u_cfg_cross.commit_request*``
+     - ``u_cfg_cross.u_request_sync.stage_1*``
+     - The commit request is a level on ``clk_cfg``, taken by a two-stage
+       synchronizer on ``clk_core``.
+   * - ``u_cfg_cross.commit_ack*``
+     - ``u_cfg_cross.u_ack_sync.stage_1*``
+     - The acknowledge is a level on ``clk_core``, taken by a two-stage
+       synchronizer on ``clk_cfg``.
+   * - ``u_cfg_cross.hold_set*``
+     - clock ``clk_core``
+     - The hold register is still while the request is high, and the core
+       loads it only under ``commit_take``, which follows the request
+       synchronizer.
+   * - ``u_cfg_cross.snapshot_toggle*``
+     - ``u_cfg_cross.u_snapshot_sync.stage_1*``
+     - The snapshot toggle is a level on ``clk_core``, taken by a two-stage
+       synchronizer on ``clk_cfg``.
+   * - ``u_cfg_cross.snapshot_held*``
+     - clock ``clk_cfg``
+     - The held snapshot is still for 255 ``clk_core`` cycles after the
+       toggle, and ``clk_cfg`` loads it only on a change of the synchronized
+       toggle.
+   * - through ``scan_lockup_*/Q``
+     - any
+     - A chain passes from one clock tree to the other through a lockup
+       latch. Outside SHIFT, ``scan_en`` low keeps the latch's value from the
+       register behind it, and that register ignores its scan input.
+
+The modes differ in their clocks and case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core`` from
+     - Case analysis
+     - Setup / hold uncertainty (ps)
+   * - PLAYBACK
+     - ``clk_a``, 1000 ps
+     - ``mode_test``, ``scan_en`` and ``scan_in*`` at 0
+     - 30 / 10
+   * - REALTIME
+     - ``clk_b``, 1953.125 ps
+     - ``mode_test``, ``scan_en`` and ``scan_in*`` at 0
+     - 60 / 10
+   * - SHIFT
+     - ``clk_scan``, 10000 ps
+     - ``mode_test`` and ``scan_en`` at 1
+     - 300 / 10
+
+In SHIFT, ``clk_a`` and ``clk_b`` run at 10000 ps and clock only the enable
+side of the clock mux, which ``mode_test`` holds off. The model writer leaves
+out exceptions with ``-through`` or ``-to``. All of them lie between inner
+registers, so no port arc of the models changes.
 
 Clocks
 ------

@@ -73,7 +73,9 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through placement with its checks; equivalence of the stitched netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check |
 | `make gds` | synthesis to GDS in `build/corr_slice/` |
-| `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF for SS, TT and FF, SDCs |
+| `make views` | hand-off views: GDS, netlist, LEF, SPEF, and for each mode a resolved SDC and Liberty for SS, TT and FF |
+| `make compare_models` | reads the models back and compares their port arcs with the block's flat timing |
+| `make views_commit` | copies the LEF and each mode's SS and FF models into `views/` |
 | `make signoff` | rebuilds everything, runs the project's own scripts and the whole sign-off |
 | `make clock_figures vt_share check_floorplan scan_shift sims latency` | the project's own checks |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
