@@ -153,59 +153,74 @@ Every compared arc of every model lies within 0.5 ps of flat timing.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Every mode reads ``common.sdc``, so the exceptions below hold in all three
-modes. Each ``set_max_delay`` is 1000 ps with ``-ignore_clock_latency``, and
-each comes with a ``set_false_path -hold`` over the same path.
+Each exception is a ``set_max_delay`` of 1000 ps with
+``-ignore_clock_latency`` and a ``set_false_path -hold`` over the same path.
+Every mode reads ``common.sdc``, and PLAYBACK and REALTIME also read
+``configuration.sdc``. In SHIFT the ``clk_cfg`` domain and the core both run
+on ``clk_scan``, so the paths of ``configuration.sdc`` are timed there as
+ordinary ``clk_scan`` paths, the lockup latches included.
 
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
+     - Modes
      - Reason
    * - ``rst_core_n``, ``rst_cfg_n``
      - any
+     - all
      - The resets assert asynchronously, and each release passes a reset
        synchronizer, which takes any arrival.
    * - ``mode_sel``
      - any
+     - all
      - The pin is asynchronous and enters through two-stage synchronizers on
        ``clk_core``, ``clk_a`` and ``clk_b``.
    * - ``u_clock_mux.u_enable_a.u_flop``
      - ``u_clock_mux.u_other_sync_b.stage_1*``
+     - all
      - The ``clk_a`` enable passes its state to ``clk_b`` through a
        two-stage synchronizer.
    * - ``u_clock_mux.u_enable_b.u_flop``
      - ``u_clock_mux.u_other_sync_a.stage_1*``
+     - all
      - The ``clk_b`` enable crosses to ``clk_a`` in the same way.
    * - ``u_clock_mux.u_enable_b.u_flop``
      - ``u_int.u_source_sync.stage_1*``
+     - all
      - The ``clk_b`` enable tells the core which source runs, through a
        synchronizer on ``clk_core``.
    * - ``u_cfg_cross.commit_request*``
      - ``u_cfg_cross.u_request_sync.stage_1*``
+     - PLAYBACK, REALTIME
      - The commit request is a level on ``clk_cfg``, taken by a two-stage
        synchronizer on ``clk_core``.
    * - ``u_cfg_cross.commit_ack*``
      - ``u_cfg_cross.u_ack_sync.stage_1*``
+     - PLAYBACK, REALTIME
      - The acknowledge is a level on ``clk_core``, taken by a two-stage
        synchronizer on ``clk_cfg``.
    * - ``u_cfg_cross.hold_set*``
      - clock ``clk_core``
+     - PLAYBACK, REALTIME
      - The hold register is still while the request is high, and the core
        loads it only under ``commit_take``, which follows the request
        synchronizer.
    * - ``u_cfg_cross.snapshot_toggle*``
      - ``u_cfg_cross.u_snapshot_sync.stage_1*``
+     - PLAYBACK, REALTIME
      - The snapshot toggle is a level on ``clk_core``, taken by a two-stage
        synchronizer on ``clk_cfg``.
    * - ``u_cfg_cross.snapshot_held*``
      - clock ``clk_cfg``
+     - PLAYBACK, REALTIME
      - The held snapshot is still for 255 ``clk_core`` cycles after the
        toggle, and ``clk_cfg`` loads it only on a change of the synchronized
        toggle.
    * - through ``scan_lockup_*/Q``
      - any
+     - PLAYBACK, REALTIME
      - A chain passes from one clock tree to the other through a lockup
        latch. Outside SHIFT, ``scan_en`` low keeps the latch's value from the
        register behind it, and that register ignores its scan input.
