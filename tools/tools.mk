@@ -8,6 +8,9 @@ PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # Pins the trial tree's trunk and branch nets to their layers, by the router's own command.
 CTS_LAYER_HOOK ?= tools/cts_layers.tcl
 export CTS_LAYER_HOOK
+# Extracts routed wires for the timer with the router's own option.
+EXTRACT_HOOK ?= tools/extract.tcl
+export EXTRACT_HOOK
 
 # PICTURES AND OPEN TOOLS
 OPENROAD ?= openroad
