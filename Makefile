@@ -44,7 +44,7 @@ export RTL_SOURCES RTL_INCLUDE_DIRS SYNTH_DONT_USE SYNTH_EFFORT
 
 FLOW_SETTINGS = flow/settings.tcl tools/tools.mk $(SDC_FILE) $(SLOW_LIBS) $(MACRO_LIBS)
 # From the clock tree on, stages time both corners, and the mode SDC sources the others.
-CORNER_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS) $(sort $(wildcard constraints/*.sdc))
+CORNER_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS) $(sort $(wildcard constraints/*.sdc)) $(EXTRACT_HOOK)
 
 # A stage runs again only when the content of its inputs or its settings change.
 # $(1) files, $(2) settings

@@ -16,9 +16,9 @@ if {[file exists $run_dir/5_2_route_drc.rpt]} {
   close $handle
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires
 read_modes_again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires
 stage_report 5_2_route_detail "detailed route, extracted" w
 set handle [open $run_dir/5_2_route_detail_report.txt a]
 puts $handle "  router DRC      $violations (5_2_route_drc.rpt)"

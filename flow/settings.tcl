@@ -285,6 +285,17 @@ proc load_corners {{tree_built 1}} {
   global_connect
 }
 
+# EXTRACTION
+# EXTRACT_HOOK may name a script that extracts with the router's own settings.
+proc extract_wires {} {
+  global platform_dir
+  if {[info exists ::env(EXTRACT_HOOK)] && $::env(EXTRACT_HOOK) ne ""} {
+    source $::env(EXTRACT_HOOK)
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+}
+
 proc find_scene {name} {
   foreach scene [sta::scenes] {
     if {[$scene name] eq $name} {

@@ -44,7 +44,7 @@ if {[info exists ::env(FIGURE_CORNER)]} {
     }
   }
   if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_wires
   } else {
     estimate_parasitics -placement
   }

@@ -45,7 +45,7 @@ if {[info exists ::env(PATHS_CORNER)]} {
     }
     read_spef $spef
   } else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_wires
   }
   set ::clock_tree_built 1
   read_sdc $::env(PATHS_SDC)
