@@ -400,6 +400,9 @@ views_commit: views
 # LATENCY
 include tools/latency.mk
 
+# RESET SWEEP
+include tools/reset_sweep.mk
+
 # PIN ORDER
 # The neighbors' pin order, generated from the final DEF.
 doc/pin_order.rst: $(RUN_DIR)/final.def scripts/pin_order.py
