@@ -57,6 +57,7 @@ ran on the same build.
 | Mutants | 85% / 70% | 90% / 90% | sign-off | met |
 | Mode switch, RTL and netlist | no pulse < 500 ps, model match | shortest phase 500 ps, frames match | `make sims` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make sims` | met |
+| Reset sweep over the commit and snapshot transfers | every case as specified | 690 and 414 cases on the RTL (`clk_a`, `clk_b`), 690 on the final netlist | `make reset_sweep` | met |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make latency` | met |
 | Sample port to lag port | reported | 56 `clk_core` cycles at each ratio | `make latency` | -- |
 | Power on the workload | reported | 91.6 mW (58.6 mW in the macros) | sign-off | -- |
@@ -77,7 +78,7 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make compare_models` | reads the models back and compares their port arcs with the block's flat timing |
 | `make views_commit` | copies the LEF and each mode's SS and FF models into `views/` |
 | `make signoff` | rebuilds everything, runs the project's own scripts and the whole sign-off |
-| `make clock_figures vt_share check_floorplan scan_shift sims latency` | the project's own checks |
+| `make clock_figures vt_share check_floorplan scan_shift sims latency reset_sweep` | the project's own checks |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
