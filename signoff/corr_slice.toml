@@ -174,3 +174,8 @@ says = "RESET_X FAIL"
 patch = "tests/faults/late_product.patch"
 command = "make latency"
 says = "LATENCY FAIL: group 3 loads its product 7 cycles"
+
+[[fault]]
+patch = "tests/faults/snapshot_kept.patch"
+command = "make reset_sweep_rtl"
+says = "RESET_SWEEP FAIL"
