@@ -290,11 +290,16 @@ check-tools:
 	@$(KLAYOUT_PYTHON) -c 'import klayout.db' || { echo "KLayout's Python module is missing"; exit 1; }
 
 # SIGN-OFF
-# Rebuilds the layout from the sources and runs the whole sign-off and the project's own scripts.
+# Rebuilds the layout and the views from the sources, runs the project's own scripts and
+# the whole sign-off. Every script runs even when one fails, and any failure fails the target.
+OWN_CHECKS = clock_figures vt_share check_floorplan worst_paths compare_models sims latency reset_sweep
 signoff: gds
-	$(MAKE) clock_figures vt_share check_floorplan sims
-	$(MAKE) scan_shift EQUIV_DB=$(RUN_DIR)/6_final.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) views
+	@status=0; for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; done; \
+	  $(MAKE) --no-print-directory equiv scan_shift EQUIV_DB=$(RUN_DIR)/6_final.odb || { echo "own check equiv scan_shift failed"; status=1; }; \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	  exit $$status
 
 # README PICTURE
 # The README's picture is the final layout drawn by flow/picture.tcl and scaled down.
