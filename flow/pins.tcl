@@ -3,37 +3,48 @@ source [file join [file dirname [info script]] settings.tcl]
 load_design
 set block [ord::get_db_block]
 
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+# PLAN
+set places [pin_plan_places]
+set planned [lmap place $places {lindex $place 0}]
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $planned} {
+    lappend missing [$bterm getName]
   }
-  return $names
+}
+if {[llength $missing]} {
+  error "pin plan: no place for [llength $missing] pins: [lrange $missing 0 9]"
 }
 
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die dx]]
-set die_height [ord::dbu_to_microns [$die dy]]
-set center [expr {$die_width / 2.0}]
-
-# CLOCK PINS
-# The three clock sources enter side by side above the clock mux, in the channel east of
-# the narrow history at the north center.
-lassign [clock_channel] channel_x0 channel_x1
-set offset -0.960
-foreach name $clock_pins {
-  place_pin -pin_name $name -layer $vertical_pin_layer \
-    -location [list [expr {($channel_x0 + $channel_x1) / 2.0 + $offset}] $die_height] \
-    -pin_size {0.024 0.240} -force_to_die_boundary
-  set offset [expr {$offset + 0.960}]
+# PLACEMENT
+foreach place $places {
+  lassign $place name group edge layer x y
+  set size [expr {$edge eq "west" ? [list $pin_length 0.024] : [list 0.024 $pin_length]}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
-# EDGES
-set_io_pin_constraint -pin_names [port_names [lsearch -all -inline -not $north_pins clk_*]] \
-  -region top:[expr {$center - 30}]-[expr {$center + 30}]
-set_io_pin_constraint -pin_names [port_names $south_pins] \
-  -region bottom:[expr {$center - 30}]-[expr {$center + 30}]
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2
+# Placement may snap a pin to another track, which the plan does not allow.
+set moved {}
+foreach place $places {
+  lassign $place name group edge layer x y
+  set box [[$block findBTerm $name] getBBox]
+  set actual_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set actual_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {abs($actual_x - $x) > $pin_tolerance || abs($actual_y - $y) > $pin_tolerance} {
+    lappend moved [format "%s (%.3f %.3f) for (%.3f %.3f)" $name $actual_x $actual_y $x $y]
+  }
+}
+if {[llength $moved]} {
+  error "pin plan: [llength $moved] pins off their places: [lrange $moved 0 4]"
+}
+
+# PLAN FILE
+set handle [open [file join $run_dir pin_plan.txt] w]
+puts $handle "tolerance $pin_tolerance"
+foreach place $places {
+  puts $handle [format "%s %s %s %s %.3f %.3f" {*}$place]
+}
+close $handle
+puts "pin plan: [llength $places] pins placed"
 
 save_design

@@ -57,13 +57,37 @@ set tap_distance 25
 set tap_rule_distance 30
 
 # PINS
+# Data pins stand on every fourth track, so each keeps three free tracks beside it for
+# the router's access. West pins are on M4, north and south pins on M5.
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
-set north_pins {clk_a clk_b clk_scan smp_data* smp_valid}
-set south_pins {lag_data* lag_valid lag_ready}
-set west_pins {clk_cfg reg_* rst_core_n rst_cfg_n mode_sel mode_test scan_en scan_in* scan_out*}
-set clock_pins {clk_a clk_b clk_scan}
+set pin_pitch 0.192
+set pin_length 0.240
+set pin_corner_keepout 2.0
+set pin_group_gap 0.960
+set pin_tolerance 0.024
+# Clock pins stand 20 tracks apart, and no data pin comes within 2 um of one.
+set clock_pins {clk_a clk_b clk_scan clk_cfg}
+set clock_pin_pitch 0.960
+set clock_keepout 2.0
 set allowed_lags {40 48 56 64}
+
+# PIN PLAN
+# A group runs in the order given, west to east on the north and south edges and north to
+# south on the west edge. It is centered on its anchor, or follows the group before it on
+# its edge. A name with a range expands in the range's order, and "a|b[15:0]" pairs a and b
+# bit by bit.
+set pin_plan {
+  wide_x    north  {macro u_hist_wx}              {smp_data[16:47]}
+  narrow    north  {macro u_hist_nx}              {smp_data[0:15] smp_valid}
+  clocks    north  {clock_channel}                {clk_a clk_b clk_scan}
+  wide_y    north  {macro u_hist_wy}              {smp_data[48:79]}
+  lag       south  {between u_bank_yw u_bank_ye}  {lag_data[0:63] lag_valid lag_ready}
+  config    west   {north_end}                    {clk_cfg}
+  control   west   {after config}                 {mode_test mode_sel rst_core_n scan_en}
+  scan      west   {core_middle}                  {scan_in|scan_out[15:0]}
+  register  west   {south_half}                   {rst_cfg_n reg_req reg_we reg_addr[0:15] reg_wdata[0:31] reg_rdata[0:31] reg_ack}
+}
 
 # ROUTING
 set min_routing_layer M2
@@ -217,6 +241,153 @@ proc clock_channel {} {
   set east [[find_macro $history_master u_hist_wy] getBBox]
   return [list [expr {[ord::dbu_to_microns [$west xMax]] + $macro_halo_x}] \
     [expr {[ord::dbu_to_microns [$east xMin]] - $macro_halo_x}]]
+}
+
+# PIN PLACES
+proc expand_pins {items} {
+  set names {}
+  foreach item $items {
+    if {![regexp {^([^\[]+)\[(\d+):(\d+)\]$} $item -> stems first last]} {
+      lappend names $item
+      continue
+    }
+    set step [expr {$last >= $first ? 1 : -1}]
+    for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+      foreach stem [split $stems |] {
+        lappend names "$stem\[$bit\]"
+      }
+    }
+  }
+  return $names
+}
+
+proc macro_box {name} {
+  global history_master bank_master
+  set master [expr {[string match u_hist_* $name] ? $history_master : $bank_master}]
+  set box [[find_macro $master $name] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Center of an anchor in microns, along its edge.
+proc pin_anchor {anchor} {
+  global row_height pin_corner_keepout
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_y0 [ord::dbu_to_microns [$core yMin]]
+  set core_y1 [ord::dbu_to_microns [$core yMax]]
+  set middle [expr {$core_y0 + [snap_down [expr {($core_y1 - $core_y0) / 2.0}] $row_height]}]
+  lassign $anchor kind first second
+  switch $kind {
+    macro {
+      lassign [macro_box $first] x0 y0 x1 y1
+      return [expr {($x0 + $x1) / 2.0}]
+    }
+    between {
+      return [expr {([lindex [macro_box $first] 2] + [lindex [macro_box $second] 0]) / 2.0}]
+    }
+    clock_channel {
+      lassign [clock_channel] x0 x1
+      return [expr {($x0 + $x1) / 2.0}]
+    }
+    core_middle {
+      return $middle
+    }
+    south_half {
+      return [expr {($core_y0 + $middle) / 2.0}]
+    }
+    default {
+      error "pin plan: unknown anchor $anchor"
+    }
+  }
+}
+
+proc pin_track_grid {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set coordinates [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+  return [list [ord::dbu_to_microns [lindex $coordinates 0]] \
+    [ord::dbu_to_microns [expr {[lindex $coordinates 1] - [lindex $coordinates 0]}]]]
+}
+
+# Returns name, group, edge, layer and the pin center x and y in microns of every planned
+# pin. Each place lies on a track of its layer.
+proc pin_plan_places {} {
+  global pin_plan pin_pitch pin_length pin_corner_keepout pin_group_gap \
+    clock_pins clock_pin_pitch clock_keepout horizontal_pin_layer vertical_pin_layer
+  set die [[ord::get_db_block] getDieArea]
+  set die_width [ord::dbu_to_microns [$die dx]]
+  set die_height [ord::dbu_to_microns [$die dy]]
+  set places {}
+  set ends [dict create]
+  set seen [dict create]
+  foreach {group edge anchor items} $pin_plan {
+    set names [expand_pins $items]
+    set layer [expr {$edge eq "west" ? $horizontal_pin_layer : $vertical_pin_layer}]
+    lassign [pin_track_grid $layer] origin track
+    set clocks 1
+    foreach name $names {
+      if {$name ni $clock_pins} {
+        set clocks 0
+      }
+    }
+    set pitch [expr {$clocks ? $clock_pin_pitch : $pin_pitch}]
+    set direction [expr {$edge eq "west" ? -1 : 1}]
+    set span [expr {($pitch * ([llength $names] - 1))}]
+    set limit [expr {$edge eq "west" ? $die_height : $die_width}]
+    switch [lindex $anchor 0] {
+      north_end {
+        set start [expr {$limit - $pin_corner_keepout}]
+      }
+      after {
+        lassign [dict get $ends [lindex $anchor 1]] last last_clocks
+        set gap [expr {$clocks || $last_clocks ? $clock_keepout : $pin_group_gap}]
+        set start [expr {$last + $direction * $gap}]
+      }
+      default {
+        set start [expr {[pin_anchor $anchor] - $direction * $span / 2.0}]
+      }
+    }
+    set start [expr {$origin + round(($start - $origin) / $track) * $track}]
+    set position $start
+    foreach name $names {
+      if {[dict exists $seen $name]} {
+        error "pin plan: $name planned twice"
+      }
+      dict set seen $name 1
+      if {$position < $pin_corner_keepout - 1e-6 || $position > $limit - $pin_corner_keepout + 1e-6} {
+        error [format "pin plan: %s at %.3f um is within %.1f um of a corner" $name $position $pin_corner_keepout]
+      }
+      switch $edge {
+        north { set place [list $position [expr {$die_height - $pin_length / 2.0}]] }
+        south { set place [list $position [expr {$pin_length / 2.0}]] }
+        west { set place [list [expr {$pin_length / 2.0}] $position] }
+        default { error "pin plan: unknown edge $edge" }
+      }
+      lappend places [list $name $group $edge $layer {*}$place]
+      set position [expr {$position + $direction * $pitch}]
+    }
+    dict set ends $group [list [expr {$position - $direction * $pitch}] $clocks]
+  }
+
+  # Clock keep-out and spacing on each edge
+  foreach this $places {
+    lassign $this name group edge layer x y
+    foreach other $places {
+      lassign $other other_name other_group other_edge other_layer other_x other_y
+      if {$other_name eq $name || $other_edge ne $edge} {
+        continue
+      }
+      set distance [expr {$edge eq "west" ? abs($y - $other_y) : abs($x - $other_x)}]
+      if {$distance < $pin_pitch - 1e-6} {
+        error [format "pin plan: %s and %s stand %.3f um apart" $name $other_name $distance]
+      }
+      if {$name in $clock_pins && $other_name ni $clock_pins && $distance < $clock_keepout - 1e-6} {
+        error [format "pin plan: %s stands %.3f um from clock pin %s" $other_name $distance $name]
+      }
+    }
+  }
+  return $places
 }
 
 # CORNERS
