@@ -141,7 +141,8 @@ foreach inst $macros {
     [format "%d cells within %.2f x %.2f um, blockage %s" $intruders $macro_halo_x $macro_halo_y [expr {$blocked ? "present" : "missing"}]]
 }
 
-# PIN SIDES
+# PIN PLAN
+# Every signal pin stands on its planned edge and layer, within the tolerance of its place.
 proc pin_edge {bterm} {
   global die_x0 die_y0 die_x1 die_y1
   set edges {}
@@ -158,40 +159,60 @@ proc pin_edge {bterm} {
   return [lsort -unique $edges]
 }
 
-set wrong {}
-set unplaced {}
-set off_center {}
-set die_center [expr {($die_x0 + $die_x1) / 2.0}]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+set edge_of [dict create]
+set off_plan {}
+set unplanned {}
+if {[catch {pin_plan_places} places]} {
+  result "pin plan" 0 "no plan: $places"
+  set places {}
+}
+foreach place $places {
+  lassign $place name group edge layer x y
+  dict set edge_of $name $edge
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend off_plan "$name missing"
     continue
   }
-  set expected ""
-  foreach {edge patterns} [list north $north_pins south $south_pins west $west_pins] {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set expected $edge
-      }
-    }
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    lappend boxes {*}[$pin getBoxes]
   }
-  set edges [pin_edge $bterm]
-  if {[llength $edges] == 0} {
-    lappend unplaced $name
-  } elseif {$expected eq "" || $edges ne $expected} {
-    lappend wrong "$name:[join $edges ,]"
+  if {[llength $boxes] != 1} {
+    lappend off_plan "$name has [llength $boxes] shapes"
+    continue
   }
-  if {$expected in {north south}} {
-    foreach pin [$bterm getBPins] {
-      lassign [box_um [$pin getBBox]] x0 y0 x1 y1
-      if {abs(($x0 + $x1) / 2.0 - $die_center) > 40.0} {
-        lappend off_center $name
-      }
-    }
+  set box [lindex $boxes 0]
+  lassign [box_um $box] x0 y0 x1 y1
+  set actual_layer [[$box getTechLayer] getName]
+  set actual_edge [pin_edge $bterm]
+  set actual_x [expr {($x0 + $x1) / 2.0}]
+  set actual_y [expr {($y0 + $y1) / 2.0}]
+  set offset [expr {$edge eq "west" ? $actual_y - $y : $actual_x - $x}]
+  if {$actual_layer ne $layer || $actual_edge ne $edge || abs($offset) > $pin_tolerance} {
+    lappend off_plan [format "%s %s %s (%.3f %.3f) for %s %s (%.3f %.3f)" $name $actual_layer \
+      [join $actual_edge ,] $actual_x $actual_y $layer $edge $x $y]
   }
 }
-result "pin sides" [expr {[llength $wrong] == 0 && [llength $unplaced] == 0}] \
-  "wrong edge: [llength $wrong] [lrange $wrong 0 9], unplaced: [llength $unplaced] [lrange $unplaced 0 9]"
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $edge_of [$bterm getName]]} {
+    lappend unplanned [$bterm getName]
+  }
+}
+if {[llength $places]} {
+  result "pin plan" [expr {[llength $off_plan] == 0 && [llength $unplanned] == 0}] \
+    [format "%d planned pins, %d off their place (tolerance %.3f um) %s, %d not in the plan %s" \
+      [llength $places] [llength $off_plan] $pin_tolerance [lrange $off_plan 0 4] [llength $unplanned] [lrange $unplanned 0 9]]
+}
+
+set off_center {}
+set die_center [expr {($die_x0 + $die_x1) / 2.0}]
+foreach place $places {
+  lassign $place name group edge layer x y
+  if {$edge in {north south} && abs($x - $die_center) > 40.0} {
+    lappend off_center $name
+  }
+}
 result "pins at center" [expr {[llength $off_center] == 0}] \
   "north and south pins more than 40 um off center: [llength $off_center] [lrange $off_center 0 9]"
 
