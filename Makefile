@@ -409,6 +409,8 @@ include tools/latency.mk
 include tools/reset_sweep.mk
 
 # PIN ORDER
-# The neighbors' pin order, generated from the final DEF.
-doc/pin_order.rst: $(RUN_DIR)/final.def scripts/pin_order.py
-	python3 scripts/pin_order.py $< $@
+# The neighbors' pin order, generated from the final DEF, which must match the pin plan.
+$(RUN_DIR)/pin_plan.txt: $(RUN_DIR)/2_3_pins.odb ;
+
+doc/pin_order.rst: $(RUN_DIR)/final.def $(RUN_DIR)/pin_plan.txt scripts/pin_order.py
+	python3 scripts/pin_order.py $< $@ --plan $(RUN_DIR)/pin_plan.txt
