@@ -207,6 +207,117 @@ scan and mode pins on the west edge.
 - Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
   and M8 and M9 straps that are the block's supply pins.
 
+Pin plan
+--------
+
+Every signal pin has a fixed place in the pin plan of ``flow/settings.tcl``, and
+``flow/pins.tcl`` places each one there. A group of pins is centered on the unit
+that takes it, found in the database from the macro sites, so the plan follows the
+macros at any ``LAGS``. The edges are those of the floorplan: samples and clocks to
+the north, the lag port to the south, the register port, scan and mode pins to the
+west.
+
+- Buses run in bit order, west to east on the north and south edges and north to
+  south on the west edge. Each valid and ready pin stands at the end of its bus.
+- Data pins stand on every fourth track of their layer (M5 to the north and south,
+  M4 to the west), a pitch of 0.192 um. Each pin keeps three free tracks beside it
+  for the router's access. A pin is 0.024 x 0.240 um and fixed.
+- Pitch and span are set by access, not timing. At 19 ohm and 0.17 fF per um of
+  M5, the 6.2 um from a group's center to its farthest pin cost about 1 ps,
+  against 570 ps left at the sample inputs and 520 ps at the lag outputs.
+- The three clock sources stand 0.96 um apart over the clock channel, as before.
+  No data pin comes within 2.0 um of a clock pin, and no pin within 2.0 um of a
+  corner.
+- The register port follows the order of the port table in :doc:`interface`, with
+  its reset ahead of it. The register file, the crossing and the integration
+  control sit in the south half of the center, so the group is centered on that
+  half. Its 6 ns budget covers the 86 um of wire across the west quadrants.
+- Scan chain ``i`` takes the ``i``-th band of registers from the south and starts
+  and ends near the west edge, so each ``scan_in`` stands beside its ``scan_out``
+  in chain order, chain 0 to the south, centered on the row between the quadrant
+  halves.
+
+A group of n pins spans (n-1) x 0.192 um. Places are pin centers in um at ``LAGS`` = 64,
+after snapping to the track grid.
+
+.. list-table:: North edge, M5
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - Centered on
+     - First and last place
+     - Span
+   * - wide X
+     - ``smp_data[16]`` to ``[47]``
+     - ``u_hist_wx``
+     - 133.404, 139.356
+     - 5.952
+   * - narrow
+     - ``smp_data[0]`` to ``[15]``, ``smp_valid``
+     - ``u_hist_nx``
+     - 155.196, 158.268
+     - 3.072
+   * - clocks
+     - ``clk_a``, ``clk_b``, ``clk_scan``
+     - clock channel
+     - 165.948, 167.868
+     - 1.920
+   * - wide Y
+     - ``smp_data[48]`` to ``[79]``
+     - ``u_hist_wy``
+     - 174.108, 180.060
+     - 5.952
+
+.. list-table:: South edge, M5
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - Centered on
+     - First and last place
+     - Span
+   * - lag
+     - ``lag_data[0]`` to ``[63]``, ``lag_valid``, ``lag_ready``
+     - middle between ``u_bank_yw`` and ``u_bank_ye``
+     - 150.492, 162.972
+     - 12.480
+
+.. list-table:: West edge, M4
+   :header-rows: 1
+
+   * - Group
+     - Pins, north to south
+     - Place
+     - First and last place
+     - Span
+   * - configuration clock
+     - ``clk_cfg``
+     - 2.0 um below the north corner
+     - 51.180
+     - 0
+   * - control
+     - ``mode_test``, ``mode_sel``, ``rst_core_n``, ``scan_en``
+     - 2.0 um below ``clk_cfg``
+     - 49.164, 48.588
+     - 0.576
+   * - scan
+     - ``scan_in[15]``, ``scan_out[15]`` to ``scan_in[0]``, ``scan_out[0]``
+     - middle row of the core
+     - 29.436, 23.484
+     - 5.952
+   * - register
+     - ``rst_cfg_n``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``,
+       ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``, ``reg_ack``
+     - middle of the south half
+     - 21.468, 5.532
+     - 15.936
+
+``make check_floorplan`` fails when a pin is on another layer or edge than planned, or
+more than 0.024 um (half a track) from its place along the edge.
+``doc/pin_order.rst`` is generated from the final DEF and is refused when the DEF
+differs from the places that the pin step wrote.
+
 Clocking
 --------
 
