@@ -271,7 +271,7 @@ proc macro_box {name} {
 
 # Center of an anchor in microns, along its edge.
 proc pin_anchor {anchor} {
-  global row_height pin_corner_keepout
+  global row_height
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_y0 [ord::dbu_to_microns [$core yMin]]
