@@ -85,7 +85,7 @@ lines = [
     "Coordinates are the pin centers in um from the die's lower left corner.",
 ]
 if groups:
-    lines.append("Every pin was checked against its place in the pin plan (:doc:`plan`, Pin plan).")
+    lines.append("Every pin was checked against its place in the pin plan (:doc:`plan`, section Pin plan).")
 lines.append("")
 for edge, pins in edges.items():
     if not pins:
