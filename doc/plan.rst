@@ -222,9 +222,12 @@ west.
 - Data pins stand on every fourth track of their layer (M5 to the north and south,
   M4 to the west), a pitch of 0.192 um. Each pin keeps three free tracks beside it
   for the router's access. A pin is 0.024 x 0.240 um and fixed.
-- Pitch and span are set by access, not timing. At 19 ohm and 0.17 fF per um of
-  M5, the 6.2 um from a group's center to its farthest pin cost about 1 ps,
-  against 570 ps left at the sample inputs and 520 ps at the lag outputs.
+- Pitch and span are set by access, not timing. Each sample group is narrower
+  than the 8.36 um macro under it, so a bit crosses at most half the macro and
+  its 3 um keep-out to reach its input register in the channel beside it. At
+  19 ohm and 0.17 fF per um of M5 those 10 um cost a few ps of the 570 ps left
+  at the sample inputs. The lag group spans 12.5 um over the readout, against
+  520 ps at the lag outputs.
 - The three clock sources stand 0.96 um apart over the clock channel, as before.
   No data pin comes within 2.0 um of a clock pin, and no pin within 2.0 um of a
   corner.
