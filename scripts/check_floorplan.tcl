@@ -200,9 +200,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $places]} {
-  result "pin plan" [expr {[llength $off_plan] == 0 && [llength $unplanned] == 0}] \
-    [format "%d planned pins, %d off their place (tolerance %.3f um) %s, %d not in the plan %s" \
-      [llength $places] [llength $off_plan] $pin_tolerance [lrange $off_plan 0 4] [llength $unplanned] [lrange $unplanned 0 9]]
+  set detail [format "%d planned pins, %d not in the plan %s, %d off their place by more than %.3f um: %s" \
+    [llength $places] [llength $unplanned] [lrange $unplanned 0 9] [llength $off_plan] $pin_tolerance [join [lrange $off_plan 0 4] {; }]]
+  regsub -all { ,} [string trimright $detail " :"] , detail
+  result "pin plan" [expr {[llength $off_plan] == 0 && [llength $unplanned] == 0}] $detail
 }
 
 set off_center {}
