@@ -228,9 +228,9 @@ west.
   19 ohm and 0.17 fF per um of M5 those 10 um cost a few ps of the 570 ps left
   at the sample inputs. The lag group spans 12.5 um over the readout, against
   520 ps at the lag outputs.
-- The three clock sources stand 0.96 um apart over the clock channel, as before.
-  No data pin comes within 2.0 um of a clock pin, and no pin within 2.0 um of a
-  corner.
+- The three clock sources stand 0.96 um apart over the clock channel, above the
+  clock mux, and ``clk_cfg`` stands at the north end of the west edge. No data
+  pin comes within 2.0 um of a clock pin, and no pin within 2.0 um of a corner.
 - The register port follows the order of the port table in :doc:`interface`, with
   its reset ahead of it. The register file, the crossing and the integration
   control sit in the south half of the center, so the group is centered on that
