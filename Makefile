@@ -68,7 +68,7 @@ define check
 	  exit $$status
 endef
 
-.PHONY: all synth floorplan place cts_trial cts route final gds ci_flow picture check_floorplan clock_figures vt_share worst_paths outline clean FORCE
+.PHONY: all synth floorplan place cts_trial cts route final gds ci_flow picture check_floorplan clock_figures vt_share worst_paths ir_estimate outline clean FORCE
 all: place
 
 # SYNTHESIS
@@ -242,6 +242,15 @@ fault_db:
 	@test -s "$(FAULT_SCRIPT)" || { echo "fault_db: no script $(FAULT_SCRIPT)"; exit 1; }
 	FAULT_DB=$(FAULT_DB) FAULT_CHAINS=$(FAULT_CHAINS) $(PNR) $(FAULT_SCRIPT) > $(FAULT_DB).fault.log 2>&1 || { tail -20 $(FAULT_DB).fault.log; exit 1; }
 	@grep '^fault:' $(FAULT_DB).fault.log
+
+# Static drop of a layout's grid, by default the final one, at the instance powers in
+# IR_POWER, the instances.tsv of a sign-off run's power check. IR_GRID builds another
+# grid on the layout first, and IR_LAYER_SHARES=1 splits the worst drop by layer.
+IR_DB ?= $(RUN_DIR)/6_final.odb
+IR_POWER ?=
+IR_LIMIT ?= 2
+ir_estimate: $(if $(filter $(RUN_DIR)/%,$(IR_DB)),$(IR_DB))
+	$(call check,scripts/ir_estimate.tcl,ir_estimate,CHECK_DB=$(IR_DB) POWER_FILE=$(IR_POWER) IR_LIMIT=$(IR_LIMIT) IR_GRID=$(IR_GRID) IR_LAYER_SHARES=$(IR_LAYER_SHARES))
 
 # PICTURES
 picture: $(RUN_DIR)/3_place.png
