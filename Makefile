@@ -101,7 +101,7 @@ $(RUN_DIR)/2_3_pins.odb: $(RUN_DIR)/2_3_pins.sha256
 	$(call pnr,flow/pins.tcl,2_3_pins,IN_DB=$(RUN_DIR)/2_2_macros.odb OUT_DB=$@)
 
 $(RUN_DIR)/2_4_pdn.sha256: $(RUN_DIR)/2_3_pins.odb FORCE
-	$(call stamp,$< flow/pdn.tcl $(FLOW_SETTINGS))
+	$(call stamp,$< flow/pdn.tcl flow/grid.tcl $(FLOW_SETTINGS))
 $(RUN_DIR)/2_4_pdn.odb: $(RUN_DIR)/2_4_pdn.sha256
 	$(call pnr,flow/pdn.tcl,2_4_pdn,IN_DB=$(RUN_DIR)/2_3_pins.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/2_floorplan.def)
 
