@@ -205,7 +205,213 @@ scan and mode pins on the west edge.
   a keep-out wide enough for pin access and hold buffers. Rows beside a macro
   stay within 30 um of a tap.
 - Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
-  and M8 and M9 straps that are the block's supply pins.
+  and M8 and M9 straps that are the block's supply pins (see `Power`_).
+
+Power
+-----
+
+The specification allows a static drop of 3% of the 0.7 V supply on each
+rail. We design the grid for 2%, or 14 mV, to keep margin for the power
+estimate. Sign-off's drop analysis holds every M9 strap at the supply, so the
+drop is spent between the M9 straps and the cell and macro pins.
+
+The loads are those of sign-off's workload, with each macro at its Liberty
+power plus 3 mW for the array current that Liberty leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+   * - Macro, each of seven
+     - 8.4 mW
+     - 12.0 mA
+   * - Macros together
+     - 58.6 mW
+     - 83.7 mA
+   * - Cells together
+     - 33.0 mW
+     - 47.1 mA
+   * - Rail pair of two rows, 312 um
+     - 0.34 mW mean, 0.54 mW most
+     - 0.49 mA mean, 0.77 mA most
+   * - 5.4 um of rail between M5 straps
+     - 40 uW most
+     - 57 uA most
+
+The macros draw almost two thirds of the current in seven columns 8.4 um
+wide between x = 97 and 216 um, and the grid is sized for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width, pitch (um)
+     - Purpose
+   * - M1, M2
+     - 0.018 rails
+     - cell rows
+   * - M5
+     - 0.12 at 5.4
+     - from the rails to M6 and M8
+   * - M5 over each macro
+     - 0.12 at 1.08
+     - from the macro's M4 bars to M6 and M8
+   * - M6
+     - 0.288 at 5.4
+     - joins the M5 straps across
+   * - M8
+     - 0.6 at 5.4
+     - from M9 to a V5 to V7 stack on every M5 strap
+   * - M9
+     - 1.6 at 10.8
+     - supply pins
+
+- Rails. A 5.4 um piece of rail fed at both ends carries at most 57 uA,
+  which drops under 2 mV on M2 (46 ohm/um). A rail end cut by a macro's
+  keep-out is fed from one side only. The rows of the clock mux start
+  3.7 um from their nearest strap and lose about 5 mV there, the largest
+  cell drop in the block.
+- Macros. Each macro takes its 12 mA through M4 bars across its width, one
+  a net every 1.54 um on a bank and every 0.77 um on a history. With straps
+  at 5.4 um, one M5 strap a net crossed each macro, so the current ran along
+  the bars to that strap and then up and down one 0.12 um strap (3.9 ohm/um)
+  to the few M8 stacks on it. Eight straps a net over every macro share the current, cut the run on
+  the bars to about 0.5 um and give each strap its own stacks.
+- M8 and M9. At 10.8 um M8 met each M5 strap only every 10.8 um of its
+  length, and at 21.6 um a point on M8 was up to 10.8 um from an M9 strap
+  of its net. Halving both pitches costs no signal track, since signals end
+  at M7. M8 stays 0.6 um wide, because the M5 to M8 stacks take its height
+  and their M6 landing must stay under the 0.64 um that M6 allows across its
+  direction (rule M6.W.2). The M9 straps at 10.8 um are also twice the feed
+  points, and the chip's top level must hold each of them at the supply.
+- The M5 straps over the macros take about 35% of M5's tracks there. Few
+  nets cross a macro north to south, since every macro stands against the
+  north or the south edge.
+- The macro grid has no halo, so the cell grid's M5 straps run up to each
+  macro and the rails in the rows beside it keep their vias.
+
+``make ir_estimate`` solves the grid of a layout at the instance powers of a
+sign-off run, and ``IR_LAYER_SHARES=1`` splits the worst drop by layer. It
+takes the resistance out of one layer after another, from M9 down, and
+counts the drop that each step removes. Its figures at the macros run about
+half as high again as sign-off's (31.4 against 20.4 mV on the layout of run
+005), while cell pins agree within 10%. On the layout of run 005, each step
+of the grid gave the following worst drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD (mV)
+     - VSS (mV)
+   * - Run 005: M8 at 10.8, M9 at 21.6
+     - 31.4
+     - 39.1
+   * - M8 at 5.4
+     - 19.7
+     - 19.9
+   * - and M9 at 10.8
+     - 17.5
+     - 17.9
+   * - and M5 at 1.08 over the macros
+     - 9.0
+     - 7.9
+   * - and no halo in the macro grid
+     - 8.7
+     - 7.7
+
+The drop by layer at each rail's worst pin is given below, before on the
+layout of run 005 and after on the layout built with the new grid. Before,
+the worst pins were those of bank XE, and the drop was spent in the straps
+and vias that carry the macro current. After, the worst pins are at the
+west end of the clock mux rows (x = 164 um, y = 50.5 um), and the rails
+carry most of what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD before (mV)
+     - VSS before (mV)
+     - VDD after (mV)
+     - VSS after (mV)
+   * - M9 and V8
+     - 0.5
+     - 0.5
+     - 0.1
+     - 0.1
+   * - M8
+     - 4.1
+     - 3.6
+     - 0.2
+     - 0.3
+   * - V5 to V7 stacks
+     - 5.9
+     - 6.2
+     - 0.4
+     - 0.5
+   * - M6
+     - 5.4
+     - 8.5
+     - 0.1
+     - 0.1
+   * - M5
+     - 8.2
+     - 12.8
+     - 0.4
+     - 0.1
+   * - V4
+     - 3.9
+     - 3.7
+     - 0.5
+     - 0.5
+   * - M4 macro pins
+     - 3.5
+     - 3.6
+     - 0.1
+     - 0.0
+   * - V2, V3 and M3
+     - 0.0
+     - 0.0
+     - 1.3
+     - 1.3
+   * - M1 and M2 rails
+     - 0.0
+     - 0.0
+     - 5.4
+     - 4.8
+   * - Total
+     - 31.4
+     - 39.1
+     - 8.5
+     - 7.7
+
+Sign-off's ``ir`` check on the layout built from the grid of commit 4592c34
+gives the following, against run 005 at the same workload power of 91.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 005
+     - This grid
+   * - Worst drop, VDD
+     - 20.4 mV (2.92%)
+     - 7.8 mV (1.11%)
+   * - Worst drop, VSS
+     - 20.6 mV (2.95%)
+     - 7.0 mV (1.00%)
+   * - Worst macro pin, VDD and VSS
+     - 20.5 and 20.6 mV
+     - 5.7 and 5.9 mV
+   * - Average drop, VDD
+     - 3.9 mV
+     - 1.0 mV
+
+Both rails stay under the 2% design figure with about 6 mV to spare, and
+under the 3% limit with about 13 mV.
 
 Pin plan
 --------
