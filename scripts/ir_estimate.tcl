@@ -165,10 +165,6 @@ proc pin_drop {net voltage_file instance} {
   return $drop
 }
 
-proc solve {net voltage_file} {
-  analyze_power_grid -net $net -voltage_file $voltage_file
-}
-
 # Layers from the sources down to the pins, in the order in which their resistance is
 # taken out for the shares. Rails reach M5 through V2 to V4 stacks, macros through V4.
 set share_steps {
@@ -193,8 +189,11 @@ foreach net {VDD VSS} {
     error "$net has no M9 strap to feed"
   }
   set voltage_file $output_dir/ir_estimate_$net.voltage.csv
-  solve $net $voltage_file
+  analyze_power_grid -net $net -voltage_file $voltage_file
   lassign [worst_pin $net $voltage_file] worst where
+  if {$where eq ""} {
+    error "$voltage_file holds no pin of $net"
+  }
   set pct [expr {100.0 * $worst / $supply_volts}]
   if {$pct > $limit_pct} {
     set pass 0
@@ -219,7 +218,7 @@ foreach net {VDD VSS} {
       foreach name $layers {
         [$tech findLayer $name] setResistance $negligible
       }
-      solve $net $step_file
+      analyze_power_grid -net $net -voltage_file $step_file
       set after [pin_drop $net $step_file $probe]
       lappend shares $label [expr {$before - $after}]
       set before $after
