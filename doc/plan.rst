@@ -413,6 +413,13 @@ gives the following, against run 005 at the same workload power of 91.6 mW.
 Both rails stay under the 2% design figure with about 6 mV to spare, and
 under the 3% limit with about 13 mV.
 
+On the same layout the ``routing`` and ``drc`` checks pass (DRC on two draws
+of 39 windows), and sign-off's setup slack is +41.6 ps and hold slack
++12.1 ps, against +96.7 ps and +16.1 ps in run 004. The worst setup path is
+the write data of bank YW, which carries five hold buffers where run 005 had
+three. We have not shown whether the grid or the draw of repair took the
+difference.
+
 Pin plan
 --------
 
@@ -526,13 +533,6 @@ after snapping to the track grid.
 more than 0.024 um (half a track) from its place along the edge.
 ``doc/pin_order.rst`` is generated from the final DEF and is refused when the DEF
 differs from the places that the pin step wrote.
-
-On the same layout the ``routing`` and ``drc`` checks pass (DRC on two draws
-of 39 windows), and sign-off's setup slack is +41.6 ps and hold slack
-+12.1 ps, against +96.7 ps and +16.1 ps in run 004. The worst setup path is
-the write data of bank YW, which carries five hold buffers where run 005 had
-three. We have not shown whether the grid or the draw of repair took the
-difference.
 
 Clocking
 --------
