@@ -179,3 +179,10 @@ says = "LATENCY FAIL: group 3 loads its product 7 cycles"
 patch = "tests/faults/snapshot_kept.patch"
 command = "make reset_sweep_rtl"
 says = "RESET_SWEEP FAIL"
+
+[[fault]]
+name = "pin_off_plan"
+build = "make fault_db FAULT_DB=build/corr_slice/3_3_place_dp.odb FAULT_SCRIPT=tests/faults/moved_pin.tcl THREADS=1"
+command = "make check_floorplan CHECK_DB=build/corr_slice/3_3_place_dp.odb THREADS=1"
+says = "1 off their place"
+needs = ["build/corr_slice/3_3_place_dp.odb"]
