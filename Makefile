@@ -134,7 +134,7 @@ else
 endif
 
 $(RUN_DIR)/3_3_place_dp.sha256: $(RUN_DIR)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$< flow/place_detail.tcl $(FLOW_SETTINGS))
+	$(call stamp,$< flow/place_detail.tcl flow/spares.tcl $(FLOW_SETTINGS))
 $(RUN_DIR)/3_3_place_dp.odb: $(RUN_DIR)/3_3_place_dp.sha256
 	$(call pnr,flow/place_detail.tcl,3_3_place_dp,IN_DB=$(RUN_DIR)/3_2_scan_stitch.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/3_place.def)
 	@cat $(RUN_DIR)/3_place_report.txt

@@ -619,3 +619,57 @@ two are cleared asynchronously by their domain's reset, so that a port offers
 nothing and the core sees no request while the logic behind it is in reset. Vt is RVT by default, with LVT
 and SLVT where timing needs them, and SLVT stays at or below 25% of
 instances.
+
+Spare cells
+-----------
+
+A metal-only change after release can only use gates that are already placed,
+so the layout carries 110 spare cells in five clusters, one in each lag
+quadrant and one in the center south of the histories. The quadrant clusters
+sit at 15% and 85% of the row width and a quarter of the height from their
+edge, so no point of the row is more than about 55 um from a cluster. Each
+cluster holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - gating, decode, a missing term
+   * - ``INVx2``, ``BUFx2``
+     - 4, 2
+     - polarity, a late or loaded net
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - select and merge; with an inverter an AOI22 is a 2-input mux, which
+       ASAP7 lacks
+   * - ``XOR2x1``
+     - 2
+     - compare, parity
+   * - ``DFFHQNx1``
+     - 2
+     - a missing register or pipeline stage
+
+The spares are RVT, like most of the logic, so that an ECO leaves the SLVT
+share alone. They are added after global placement and the scan stitch, so
+they stay out of the chains, and are legalized with the repair buffers.
+
+- Every spare is named ``spare_<cluster>_<kind>_<n>`` (for example
+  ``spare_xw_nand2_0``), so an ECO finds them by the pattern ``spare_*``.
+- All data inputs are tied low, through two ``TIELO`` cells a cluster
+  (``spare_<cluster>_tielo_<n>``), each driving about 22 pins. The outputs are
+  left open and are constant.
+- Gates, ties and tie nets are dont_touch, so that repair neither sizes nor
+  removes them.
+- The flops are not dont_touch, because the tree builder must move their
+  clock pins and stops on a dont_touch instance (ODB-0370). Their clock is on
+  ``clk_core``, so they are sinks of the tree with balanced arrival, and an
+  ECO that uses one needs no new clock wiring. A tied or open clock pin would
+  leave an unclocked register for the timing and structure checks.
+
+An ECO disconnects a spare input from its tie net and connects it to the
+logic, then routes only the nets it changed, as the flow's ECO stage after
+detailed routing does for its own repair.

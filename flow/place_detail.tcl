@@ -28,6 +28,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # while sign-off still holds its pins to the slew limit. It is released for the repair.
 unset_case_analysis [get_ports scan_en]
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
