@@ -68,7 +68,7 @@ define check
 	  exit $$status
 endef
 
-.PHONY: all synth floorplan place cts_trial cts route final gds ci_flow picture check_floorplan clock_figures vt_share worst_paths ir_estimate outline clean FORCE
+.PHONY: all synth floorplan place cts_trial cts route eco final gds ci_flow picture check_floorplan clock_figures vt_share worst_paths ir_estimate outline clean FORCE
 all: place
 
 # SYNTHESIS
@@ -173,13 +173,23 @@ $(RUN_DIR)/5_2_route_detail.odb: $(RUN_DIR)/5_2_route_detail.sha256
 	$(call pnr,flow/route_detail.tcl,5_2_route_detail,IN_DB=$(RUN_DIR)/5_1_route_global.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/5_route.def)
 	@cat $(RUN_DIR)/5_2_route_detail_report.txt
 
+# ECO
+# Repair on the routed layout, then the router mends the nets that changed.
+eco: $(RUN_DIR)/5_3_eco.odb
+
+$(RUN_DIR)/5_3_eco.sha256: $(RUN_DIR)/5_2_route_detail.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(CORNER_SETTINGS))
+$(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/5_3_eco.sha256
+	$(call pnr,flow/eco.tcl,5_3_eco,IN_DB=$(RUN_DIR)/5_2_route_detail.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/5_3_eco.def)
+	@sed -n '/^added\|^resized\|^removed\|^moved/!p' $(RUN_DIR)/5_3_eco_report.txt
+
 # FILL AND FINAL VIEWS
 final: $(RUN_DIR)/6_final.odb
 
-$(RUN_DIR)/6_1_fill.sha256: $(RUN_DIR)/5_2_route_detail.odb FORCE
+$(RUN_DIR)/6_1_fill.sha256: $(RUN_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(CORNER_SETTINGS))
 $(RUN_DIR)/6_1_fill.odb: $(RUN_DIR)/6_1_fill.sha256
-	$(call pnr,flow/fill.tcl,6_1_fill,IN_DB=$(RUN_DIR)/5_2_route_detail.odb OUT_DB=$@)
+	$(call pnr,flow/fill.tcl,6_1_fill,IN_DB=$(RUN_DIR)/5_3_eco.odb OUT_DB=$@)
 
 $(RUN_DIR)/6_final.sha256: $(RUN_DIR)/6_1_fill.odb FORCE
 	$(call stamp,$< flow/final.tcl $(CORNER_SETTINGS))
