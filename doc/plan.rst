@@ -673,3 +673,21 @@ they stay out of the chains, and are legalized with the repair buffers.
 An ECO disconnects a spare input from its tie net and connects it to the
 logic, then routes only the nets it changed, as the flow's ECO stage after
 detailed routing does for its own repair.
+
+ECO after routing
+-----------------
+
+The stage after detailed routing repairs slew, capacitance, setup and hold on
+the extracted wires, at both corners in every mode, with the flow's margins of
+0 ps for setup and 20 ps for hold. Cells that the repair left unchanged are
+locked while the new and resized ones are legalized. Only nets whose pins
+changed, or that reach an added, resized or moved cell, lose their wires and
+are routed again. The stage fails if the router leaves any violation, and
+``5_3_eco_report.txt`` gives the timing before and after and names every cell
+it added, resized, removed or moved.
+
+On extracted wires the 20 ps hold margin pads endpoints that already meet
+hold, because it was set to cover the step from estimated to extracted wires.
+On the layout with the spares the stage added 1,040 ``BUFx2`` hold buffers
+and resized 78 cells, which raised the worst hold slack at FF from 15.5 to
+20.2 ps and the utilization from 63.5% to 64.0%. Setup stayed at +42 ps.
