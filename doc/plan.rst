@@ -688,6 +688,8 @@ it added, resized, removed or moved.
 
 On extracted wires the 20 ps hold margin pads endpoints that already meet
 hold, because it was set to cover the step from estimated to extracted wires.
-On the layout with the spares the stage added 1,040 ``BUFx2`` hold buffers
-and resized 78 cells, which raised the worst hold slack at FF from 15.5 to
-20.2 ps and the utilization from 63.5% to 64.0%. Setup stayed at +42 ps.
+On the layout with the spares the stage added 1,035 ``BUFx2`` hold buffers
+and resized 75 cells, which raised the worst hold slack at FF from 15.1 to
+20.1 ps and the utilization from 63.6% to 64.1%. Setup stayed at +24.6 ps.
+With the spares and these buffers, power rose by 0.2% (91.6 to 91.8 mW) and
+the static IR drop stayed at 2.95%.
