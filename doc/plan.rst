@@ -678,18 +678,18 @@ ECO after routing
 -----------------
 
 The stage after detailed routing repairs slew, capacitance, setup and hold on
-the extracted wires, at both corners in every mode, with the flow's margins of
-0 ps for setup and 20 ps for hold. Cells that the repair left unchanged are
-locked while the new and resized ones are legalized. Only nets whose pins
-changed, or that reach an added, resized or moved cell, lose their wires and
-are routed again. The stage fails if the router leaves any violation, and
-``5_3_eco_report.txt`` gives the timing before and after and names every cell
-it added, resized, removed or moved.
+the extracted wires, at both corners in every mode. Cells that the repair left
+unchanged are locked while the new and resized ones are legalized. Only nets
+whose pins changed, or that reach an added, resized or moved cell, lose their
+wires and are routed again. The stage fails if the router leaves any violation,
+and ``5_3_eco_report.txt`` gives the timing before and after and names every
+cell it added, resized, removed or moved.
 
-On extracted wires the 20 ps hold margin pads endpoints that already meet
-hold, because it was set to cover the step from estimated to extracted wires.
-On the layout with the spares the stage added 1,035 ``BUFx2`` hold buffers
-and resized 75 cells, which raised the worst hold slack at FF from 15.1 to
-20.1 ps and the utilization from 63.6% to 64.1%. Setup stayed at +24.6 ps.
-With the spares and these buffers, power rose by 0.2% (91.6 to 91.8 mW) and
-the static IR drop stayed at 2.95%.
+The setup margin is the flow's 0 ps. The hold margin is 10 ps, not the 20 ps
+of the earlier stages, which cover the step from estimated to extracted wires.
+On extracted wires the margin only has to cover the difference from
+sign-off's extraction (under 1 ps on the worst hold path of run 005) and the
+4 to 6 ps that hold inside a block loses in flat timing at the chip. With the
+20 ps margin a trial of the stage added 1,035 ``BUFx2`` hold buffers to paths
+that already met hold, raising the worst hold slack at FF from 15.1 to 20.1 ps
+and the utilization from 63.6% to 64.1%.

@@ -47,12 +47,12 @@ append_report [list [limit_violations]]
 lassign [snapshot] cells_before pins_before
 
 # REPAIR
-# The repair works on the extracted wires with the margins of the earlier stages. Global
+# The repair works on the extracted wires, with the setup margin of the earlier stages. Global
 # routes of the routed nets give the new nets their guides.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells may move: every other cell is locked while they are legalized.
 set locked {}

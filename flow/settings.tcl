@@ -481,6 +481,10 @@ proc find_scene {name} {
 # change from estimated to extracted wires, which took 13 ps from a register port input.
 set setup_margin 0
 set hold_margin 20
+# After routing the wires are extracted, so the ECO's hold margin covers only the
+# difference from sign-off's extraction and the few ps that flat timing at the chip
+# loses against the block alone.
+set eco_hold_margin 10
 
 # Appends a stage's timing and area to its report file, in ps and um2.
 proc stage_report {stage label {access a}} {
