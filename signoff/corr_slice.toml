@@ -186,3 +186,33 @@ build = "make fault_db FAULT_DB=build/corr_slice/3_3_place_dp.odb FAULT_SCRIPT=t
 command = "make check_floorplan CHECK_DB=build/corr_slice/3_3_place_dp.odb THREADS=1"
 says = "1 off their place"
 needs = ["build/corr_slice/3_3_place_dp.odb"]
+
+# COMMITTED VIEWS
+# The LEF and each mode's SS and FF models, committed under views/ by make views_commit.
+[[rebuilt]]
+committed = "views/corr_slice.lef"
+built = "build/corr_slice/views/corr_slice.lef"
+
+[[rebuilt]]
+committed = "views/corr_slice_playback_ss.lib"
+built = "build/corr_slice/views/corr_slice_playback_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_playback_ff.lib"
+built = "build/corr_slice/views/corr_slice_playback_ff.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_realtime_ss.lib"
+built = "build/corr_slice/views/corr_slice_realtime_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_realtime_ff.lib"
+built = "build/corr_slice/views/corr_slice_realtime_ff.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_shift_ss.lib"
+built = "build/corr_slice/views/corr_slice_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_shift_ff.lib"
+built = "build/corr_slice/views/corr_slice_shift_ff.lib"
