@@ -172,3 +172,122 @@ The mode switch and four-state reset simulations pass on the RTL and on the
 final netlist, the trial and final clock trees meet the insertion budget of
 R5, and the sign-off run 005 passed the crossing and pulse-width checks of
 R10 and R11 in every mode.
+
+Closure review
+--------------
+
+A reading of what landed after run 005 (README, run records, constraints, flow,
+scripts, documents, the layout picture and the pin order) gave the C findings
+below on the implementation, and the V findings on the hand-off views. Each was
+fixed and rebuilt into the layout of run 006.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The pin placer chose the pin order: data bits out of order, valid and
+       ready among them, clocks among sample bits, scan pins sorted as text.
+       Both neighbors build to it, and any rebuild could move it.
+     - high
+     - A pin plan in ``flow/settings.tcl`` places every pin by ``place_pin``:
+       buses in bit order over the unit that takes them, clocks with a 2 um
+       keep-out, ``scan_in[i]`` beside ``scan_out[i]``, the register port in
+       field order.
+     - ``make check_floorplan`` fails on a pin off its place (fault
+       ``pin_off_plan``); ``doc/pin_order.rst`` is refused when the DEF
+       differs from the plan; run 006
+   * - C2
+     - The static IR drop was 2.95% of the 3% limit, almost all of it spent
+       carrying each macro's 12 mA through one M5 strap per net, which left
+       the chip's grid nothing.
+     - high
+     - M8 at 5.4 um, M9 at 10.8 um and M5 straps every 1.08 um over the
+       macros, derived in the power section of :doc:`plan`.
+     - sign-off ``ir`` in run 006; ``make ir_estimate`` with the drop by layer
+   * - C3
+     - The flow had no ECO stage and the layout no spare cells, so no
+       metal-only change was possible after release.
+     - medium
+     - 110 spare cells in five clusters (``spare_*``), and a scripted ECO
+       stage after detailed routing that repairs and reroutes only the
+       changed nets and reports what it changed.
+     - ``5_3_eco_report.txt``, equivalence of the final netlist with the RTL,
+       run 006
+   * - C4
+     - The run records held no worst paths, and the REALTIME setup slack of
+       +135 ps on a 1953 ps period was not explained.
+     - low
+     - ``make worst_paths`` writes the worst setup and hold paths of every mode
+       and corner by class. The REALTIME figure is the clock mux's half-cycle
+       ``clk_a`` enable path at REALTIME's 60 ps uncertainty, not a core path.
+     - run 006 record
+   * - C5
+     - The unit benches ran in another simulator than the project's.
+     - low
+     - ``make unit_sims`` runs all three in the project's simulator. It found a
+       fault in the register file bench's expected word, now mended.
+     - ``make sims``
+   * - C6
+     - The clock tree stage repeated the trial tree's trunk builder.
+     - low
+     - One ``build_clock_trunk`` procedure in ``flow/settings.tcl``. On the
+       placed database of run 004 the tree stage gave the same timing before
+       repair as before the change.
+     - run 006
+   * - C7
+     - The records did not say which macro power the power and IR checks used
+       for the 58.6 mW in the macros.
+     - low
+     - Each macro is taken at its Liberty power (5.4 mW at 1 GHz) plus the
+       specification's 3 mW, which sign-off adds to each instance. The record
+       of run 006 gives the split.
+     - run 006 record
+   * - C8
+     - Three flow scripts and two own scripts called the router's extraction
+       with an option of its own.
+     - low
+     - ``extract_wires`` sources the option from the tool settings.
+     - run 006
+   * - V1
+     - The timing models were written in PLAYBACK only, so REALTIME and SHIFT
+       could not be timed at the chip.
+     - high
+     - A model for each mode and corner, each from its mode's constraints.
+     - ``make compare_models`` against flat timing; ``[[rebuilt]]``
+   * - V2
+     - The SDC views sourced helper files from the sign-off command's folder.
+     - medium
+     - A self-contained SDC per mode, written by the timer, beside the sources.
+     - ``make views``
+   * - V3
+     - The project's own checks had each been seen to fail once by hand only.
+     - medium
+     - Eight ``[[fault]]`` entries plant a bad input under each of them in every
+       sign-off run.
+     - sign-off ``faults``
+   * - V4
+     - The reset tests took four phases of the commit handshake only.
+     - medium
+     - ``make reset_sweep`` sweeps each reset and both across every
+       ``clk_core`` and ``clk_cfg`` cycle of a commit and a snapshot
+       transfer from a random start state. No case failed, so the RTL is
+       unchanged.
+     - ``make reset_sweep`` (690 and 414 cases on the RTL, 690 on the netlist)
+   * - V5
+     - The switch simulation ran at one ``clk_b`` phase. A planted fault that
+       lets both clock enables overlap passed it at that phase and failed at
+       others.
+     - medium
+     - The switch simulation runs at eight phases.
+     - fault ``switch_overlap.patch``, caught at three of eight phases
+
+Two weaknesses stay open. The reset sweep does not catch a commit request that
+clears one ``clk_cfg`` edge late, which the four-state reset simulation does.
+The switch simulation catches overlapping enables only at the phases where they
+make a short pulse.
