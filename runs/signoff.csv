@@ -1,17 +1,17 @@
 name,figure,value
 corr_slice,bench_lags,64
 corr_slice,bench_products_per_cycle,512
-corr_slice,cell_area_um2,8470.82
+corr_slice,cell_area_um2,8516.89
 corr_slice,core_area_um2,16275.8
 corr_slice,die_area_um2,16670.6
-corr_slice,excepted_endpoints,764
+corr_slice,excepted_endpoints,768
 corr_slice,exceptions,30
-corr_slice,hold_slack_ns,0.016126
+corr_slice,hold_slack_ns,0.017871
 corr_slice,max_delays_ns,1
 corr_slice,period_ns,1
-corr_slice,power_mw,91.5836
+corr_slice,power_mw,91.5675
 corr_slice,products_per_lag_margin,0
-corr_slice,setup_slack_ns,0.096661
+corr_slice,setup_slack_ns,0.062428
 corr_slice,synth_cells,47294
-corr_slice,timed_endpoints,63122
-corr_slice,wire_length_um,229382
+corr_slice,timed_endpoints,63125
+corr_slice,wire_length_um,237865
