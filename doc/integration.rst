@@ -91,7 +91,7 @@ interpolation of the model, and the 2% serves the longer REALTIME and SHIFT
 paths. The same run compares the block's worst slack under the resolved and
 the source constraints at SS, where they must agree within 0.5 ps.
 
-The development run on the layout of run 004 gave these largest
+``make compare_models`` on the layout of run 006 gave these largest
 differences (model minus flat, in ps) over all compared bits:
 
 .. list-table::
@@ -104,49 +104,49 @@ differences (model minus flat, in ps) over all compared bits:
      - Resolved SDC, setup / hold
    * - PLAYBACK
      - SS
-     - -0.4 (``lag_data[17]``)
-     - +0.1 (``smp_data[49]``)
-     - 0.0 / 0.0
+     - -0.3 (``lag_data[63]``)
+     - +0.2 (``smp_data[29]``)
+     - +0.0 / +0.0
    * - PLAYBACK
      - TT
-     - -0.4 (``lag_data[17]``)
-     - -0.1 (``lag_data[51]``)
-     - -0.9 / -0.2, not judged
+     - -0.4 (``lag_data[54]``)
+     - +0.2 (``smp_data[65]``)
+     - +0.0 / -0.0, not judged
    * - PLAYBACK
      - FF
-     - -0.2 (``lag_data[53]``)
-     - -0.1 (``lag_data[9]``)
-     - 0.0 / -0.3, not judged
+     - -0.3 (``lag_data[2]``)
+     - +0.2 (``smp_data[65]``)
+     - +0.1 / -0.1, not judged
    * - REALTIME
      - SS
-     - -0.5 (``lag_data[17]``)
-     - +0.1 (``smp_data[33]``)
-     - 0.0 / 0.0
+     - -0.5 (``lag_data[54]``)
+     - +0.2 (``smp_data[29]``)
+     - +0.0 / +0.0
    * - REALTIME
      - TT
-     - -0.4 (``lag_data[17]``)
-     - -0.1 (``lag_data[51]``)
-     - 0.0 / -0.2, not judged
+     - -0.4 (``lag_data[53]``)
+     - +0.1 (``smp_data[65]``)
+     - +0.0 / -0.0, not judged
    * - REALTIME
      - FF
-     - -0.2 (``lag_data[11]``)
-     - -0.1 (``lag_data[15]``)
-     - 0.0 / -0.3, not judged
+     - -0.3 (``lag_data[4]``)
+     - +0.1 (``smp_data[65]``)
+     - +0.0 / -0.1, not judged
    * - SHIFT
      - SS
-     - -0.2 (``lag_data[17]``)
-     - -0.2 (``lag_data[17]``)
-     - 0.0 / 0.0
+     - -0.2 (``smp_data[29]``)
+     - -0.2 (``lag_data[54]``)
+     - +0.0 / +0.0
    * - SHIFT
      - TT
-     - -0.2 (``lag_data[17]``)
-     - -0.2 (``lag_data[60]``)
-     - 0.0 / -0.2, not judged
+     - -0.2 (``smp_data[65]``)
+     - -0.3 (``lag_data[36]``)
+     - +0.0 / -0.0, not judged
    * - SHIFT
      - FF
-     - -0.2 (``lag_data[53]``)
-     - -0.2 (``lag_data[13]``)
-     - 0.0 / -0.3, not judged
+     - -0.3 (``lag_data[4]``)
+     - +0.2 (``smp_data[65]``)
+     - +0.0 / -0.1, not judged
 
 Every compared arc of every model lies within 0.5 ps of flat timing.
 
@@ -252,19 +252,50 @@ side of the clock mux, which ``mode_test`` holds off. The model writer leaves
 out exceptions with ``-through`` or ``-to``. All of them lie between inner
 registers, so no port arc of the models changes.
 
+Pin plan
+--------
+
+Every signal pin stands at a fixed place in the pin plan (:doc:`plan`, section
+Pin plan), and :doc:`pin_order` lists each pin with its place, generated from
+the final DEF and checked against the plan. Both neighbors should build their
+pins to that table.
+
+- Data pins stand on every fourth track, a pitch of 0.192 um, on M5 on the
+  north and south edges and on M4 on the west edge. Pins are 0.024 x 0.240 um.
+- North: wide X samples over ``u_hist_wx``, narrow samples and ``smp_valid``
+  over ``u_hist_nx``, the three clocks over the clock channel, wide Y samples
+  over ``u_hist_wy``, each bus in bit order from west to east.
+- South: ``lag_data[0]`` to ``[63]`` then ``lag_valid`` and ``lag_ready``,
+  centered between the Y banks.
+- West: ``clk_cfg`` at the north end, then the mode, reset and ``scan_en``
+  pins, the scan pins in pairs (``scan_in[i]`` beside ``scan_out[i]``, chain 0
+  to the south) and the register port in the order of its port table.
+- No data pin stands within 2 um of a clock pin or of a corner.
+
 Clocks
 ------
 
 ``clk_a`` and ``clk_b`` enter at the north center. The block's ``clk_core``
-tree, mux included, measures 259.6 ps of insertion from ``clk_a`` and 263.1 ps
-from ``clk_b`` at SS, with 50.0 ps of skew (run 004). The neighbors' trees
-should be balanced to these figures. ``clk_cfg`` enters on the west edge with
-the register port. In SHIFT the block runs its ``clk_cfg`` domain from
-``clk_scan``.
+tree, mux included, measures 266.9 ps of insertion from ``clk_a`` and 271.1 ps
+from ``clk_b`` at SS, with 52.0 ps of skew at the registers (``make
+clock_figures``, run 006). At TT the figures are 200.1 and 202.9 ps, at FF 163.9
+and 166.3 ps. The neighbors' trees should be balanced to the SS figures.
+``clk_cfg`` enters on the west edge with the register port. In SHIFT the block
+runs its ``clk_cfg`` domain from ``clk_scan``.
 
-Both neighbors must switch ``mode_sel`` within the slice's quiet interval of
-16 ``clk_core`` cycles before and after the stop, and both sources must run
-during a switch. A source that has stopped is recovered by ``rst_core_n``.
+Mode switch
+-----------
+
+``mode_sel`` is asynchronous and selects ``clk_a`` (0) or ``clk_b`` (1). The
+slice holds a quiet interval of 16 ``clk_core`` cycles before the old source
+stops and after the new one starts, with ``lag_valid`` low and no samples
+taken, and the old source is let go 24 of its own cycles after the request.
+Both neighbors must switch ``mode_sel`` within that interval, and both sources
+must run during a switch. A source that has stopped is recovered by
+``rst_core_n``. The mode switch simulation passes on the RTL and the final
+netlist at eight phases of ``clk_b`` against ``clk_a``, with no ``clk_core``
+phase shorter than 500 ps. It runs without cell delays, so duty-cycle
+distortion rests on sign-off's pulse-width check.
 
 Resets
 ------
@@ -272,7 +303,12 @@ Resets
 ``rst_core_n`` must stay low for at least 10 ns and ``rst_cfg_n`` for at least
 8 ``clk_cfg`` cycles with ``clk_cfg`` running. The resets may be released in
 either order. The commit request is cleared at once by ``rst_cfg_n``, so a
-core that leaves its reset first takes no stale commit.
+core that leaves its reset first takes no stale commit. ``make reset_sweep``
+asserts each reset at its minimum length, alone and together, at every
+``clk_core`` and ``clk_cfg`` cycle of a commit and of a status snapshot
+transfer, from a random start state, and every case ends as
+:doc:`interface` specifies (690 and 414 cases on the RTL with ``clk_a`` and
+``clk_b``, 690 on the final netlist).
 
 Lag port
 --------
@@ -282,15 +318,34 @@ and discard an incomplete one. ``lag_ready`` drives the slice's output
 register directly and has 400 ps of input delay budgeted in PLAYBACK, so the
 receiver must launch it from a register near the south edge.
 
+The lag latency was measured on the RTL by ``make latency``. A history read
+reaches the product registers of lag groups 0 to 3 after 3, 4, 5 and 6
+``clk_core`` cycles, and a sample at the sample port reaches the lag port 56
+``clk_core`` cycles later at each ratio (1, 2 and 4).
+
 Power
 -----
 
-The supply pins are the M8 and M9 straps (VDD and VSS) over the whole block.
-The block's own static drop is 2.95% at the workload's 91.6 mW with 3 mW per
-macro, measured with feed points on its M9 straps. The chip's grid adds its
-own drop to this figure, and the block leaves almost none of the 3% for it.
-The chip must feed every M9 strap of the block, or the block's share of the
-limit must be agreed at the chip level.
+The supply pins are the M8 straps (0.6 um at 5.4 um pitch) and the M9 straps
+(1.6 um at 10.8 um pitch) of ``VDD`` and ``VSS`` over the whole block, listed
+as pins in the LEF. The chip must feed every M9 strap. With feed points on
+the M9 straps, the block's own static drop is 0.91% (6.4 mV) on ``VDD`` and
+0.87% (6.1 mV) on ``VSS`` at the workload's 91.6 mW, with each macro at its
+model's power plus 3 mW (run 006). That leaves at least 2.09 points of the 3%
+to the chip's grid.
+The macro figures rest on a typical-only model, so they are estimates.
+
+Spare cells and ECO
+-------------------
+
+The layout carries 110 spare cells in five clusters, one in each lag quadrant
+and one in the center, named ``spare_<cluster>_<kind>_<n>``, so an ECO finds
+them by the pattern ``spare_*``. Their inputs are tied low by ``TIELOx1``
+cells of their cluster, and the gates are ``dont_touch``. Each cluster holds
+NAND2, NOR2, INV, BUF, AOI22, OAI22 and XOR2 gates and two flip-flops, whose
+clock pins are on ``clk_core``. :doc:`plan` gives the mix and places. The
+flow's ECO stage (``flow/eco.tcl``) repairs and reroutes only changed nets on
+the routed database and reports every change.
 
 Scan
 ----
@@ -299,3 +354,15 @@ The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge,
 638 or 639 flip-flops each, in SHIFT on ``clk_scan``. ``scan_out`` is held
 low while ``scan_en`` is low. The chain order is in
 ``build/corr_slice/scan_chains.txt`` after a build.
+
+Known weaknesses
+----------------
+
+- The register-file macros have a typical timing view only, derated by 10% for
+  every corner, and no layout. Paths through them and their power are
+  estimates, and they stand in the GDS as empty cells to be replaced at the
+  chip.
+- The mode switch simulation runs without cell delays, so it shows logical
+  pulses only.
+- The models leave out exceptions that end on inner pins, and the chip must
+  apply the block's global derates to them (see Model check).
