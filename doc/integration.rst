@@ -91,7 +91,7 @@ interpolation of the model, and the 2% serves the longer REALTIME and SHIFT
 paths. The same run compares the block's worst slack under the resolved and
 the source constraints at SS, where they must agree within 0.5 ps.
 
-``make compare_models`` on the layout of run 006 gave these largest
+``make compare_models`` on the layout of run 007 gave these largest
 differences (model minus flat, in ps) over all compared bits:
 
 .. list-table::
@@ -278,7 +278,7 @@ Clocks
 ``clk_a`` and ``clk_b`` enter at the north center. The block's ``clk_core``
 tree, mux included, measures 266.9 ps of insertion from ``clk_a`` and 271.1 ps
 from ``clk_b`` at SS, with 52.0 ps of skew at the registers (``make
-clock_figures``, run 006). At TT the figures are 200.1 and 202.9 ps, at FF 163.9
+clock_figures``, run 007). At TT the figures are 200.1 and 202.9 ps, at FF 163.9
 and 166.3 ps. The neighbors' trees should be balanced to the SS figures.
 ``clk_cfg`` enters on the west edge with the register port. In SHIFT the block
 runs its ``clk_cfg`` domain from ``clk_scan``.
@@ -331,7 +331,7 @@ The supply pins are the M8 straps (0.6 um at 5.4 um pitch) and the M9 straps
 as pins in the LEF. The chip must feed every M9 strap. With feed points on
 the M9 straps, the block's own static drop is 0.91% (6.4 mV) on ``VDD`` and
 0.87% (6.1 mV) on ``VSS`` at the workload's 91.6 mW, with each macro at its
-model's power plus 3 mW (run 006). That leaves at least 2.09 points of the 3%
+model's power plus 3 mW (run 007). That leaves at least 2.09 points of the 3%
 to the chip's grid.
 The macro figures rest on a typical-only model, so they are estimates.
 

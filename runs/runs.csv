@@ -5,3 +5,4 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 004,2026-12-23,e0f9a32,sign-off (all checks),64,47294,8471,96.7,0.0,16.1,0,0,every check passed but for stale pending rows; IR 2.95%; power 91.6 mW; coverage 100/99.1; mutants 90/90
 005,2026-12-23,9438e11,sign-off (all checks),64,47294,8471,96.7,0.0,16.1,0,0,SIGNOFF PASS on the layout of run 004 with the pending list empty
 006,2026-12-23,e3c58a2,sign-off (all checks),64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF FAIL on the SLVT fault's build only (dont_touch spares); pin plan; IR 0.91%; 110 spares; ECO added 131 hold buffers
+007,2026-12-23,963a48c,make signoff from a clean clone,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS (30 checks); own scripts pass; final DEF equal to run 006; IR 0.91% / 0.87%; 8 of 8 faults caught
