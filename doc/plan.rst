@@ -388,8 +388,9 @@ carry most of what is left.
      - 8.5
      - 7.7
 
-Sign-off's ``ir`` check on the layout built from the grid of commit 4592c34
-gives the following, against run 005 at the same workload power of 91.6 mW.
+Sign-off's ``ir`` check on a trial layout with this grid, built before the pin
+plan and the spare cells, gave the following, against run 005 at the same
+workload power of 91.6 mW.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +413,8 @@ gives the following, against run 005 at the same workload power of 91.6 mW.
 
 Both rails stay under the 2% design figure with about 6 mV to spare, and
 under the 3% limit with about 13 mV.
+On the layout of run 007 sign-off reads 0.91% (6.4 mV) on VDD and 0.87%
+(6.1 mV) on VSS.
 
 On the same layout the ``routing`` and ``drc`` checks pass (DRC on two draws
 of 39 windows), and sign-off's setup slack is +41.6 ps and hold slack
