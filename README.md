@@ -10,57 +10,75 @@ and SHIFT (`clk_scan`).
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
-The picture is the routed layout of runs 004 and 005, drawn by `flow/picture.tcl`
-from the final DEF and scaled by `make doc/images/layout.png`. The three history
-macros sit at the north center and the four bank macros at the inner ends of their
-lag quadrants.
-
-## Status
-
-**Signed off:** run 005 gave SIGNOFF PASS in all three modes on one layout (commit
-9438e11, layout built from the same sources as run 004), and the project's own
-scripts pass on that layout. The pending list is empty.
-
-**RTL freeze** is declared at commit 3df07c6, the last RTL change, with the outline
-frozen at a die of 313.416 x 53.190 um (16,671 um2) and a core of 312.336 x 52.110 um.
-After freeze an RTL change needs a reason from a report, a review or a failing test.
-
-What the verdict rests on and what it leaves out is listed in
-[runs/005-signoff-pass.rst](runs/005-signoff-pass.rst). In short: the macros have a
-typical timing view only, so paths through them are estimates; they have no layout
-and stand in the GDS as black boxes; ASAP7's LVS traces metal to pins and extracts no
-devices; the static IR drop of 2.95% has little margin to the 3% limit.
+The picture is the routed layout of run 007, drawn by `flow/picture.tcl` from the
+final DEF and scaled by `make doc/images/layout.png`. The three history macros sit at
+the north center, the four bank macros at the inner ends of their lag quadrants, and
+the power grid's M8 and M9 straps run over the whole block.
 
 ## Targets
 
-Figures come from run 004 (sign-off on the routed layout, recorded in
-`runs/signoff.csv`) unless the row names another source. The project's own scripts
-ran on the same build.
+Figures come from run 007: `make signoff` from a clean clone of commit 963a48c, with
+`build/` a link to an empty folder, which rebuilt the layout to GDS, ran the
+project's own scripts and the whole sign-off (recorded in `runs/signoff.csv`).
+Rows that name an own script took its figure from the same build.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Clock, PLAYBACK at SS | 1.0 ns | setup slack +96.7 ps | sign-off | met |
-| Setup, REALTIME / SHIFT at SS | >= 0 | +135.4 / +751.4 ps | sign-off | met |
-| Hold at SS and FF, all modes | >= 0 | +16.1 ps worst (FF) | sign-off | met |
+| Clock, PLAYBACK at SS | 1.0 ns | setup slack +62.4 ps | sign-off | met |
+| Setup, REALTIME / SHIFT at SS | >= 0 | +138.5 / +751.2 ps | sign-off | met |
+| Hold at SS and FF, all modes | >= 0 | +17.9 ps worst (FF) | sign-off | met |
 | OCV | 5%, 10% on the typical-only macros | in the constraints | sign-off `sdc` | met |
-| `clk_core` skew at SS | <= 80 ps | 50.0 ps (own script), 50.8 ps (sign-off) | `make clock_figures` | met |
-| `clk_core` insertion from `clk_a` / `clk_b` at SS | <= 350 ps | 259.6 / 263.1 ps, mux included | `make clock_figures` | met |
-| Static IR drop per rail, 3 mW per macro | <= 3% | 2.95% (20.6 mV) | sign-off | met, thin margin |
-| SLVT share of instances | <= 25% | 5.0% | `make vt_share` | met |
-| Starting utilization | 54% | 54.5% (63.5% after routing) | `make check_floorplan`, sign-off | met |
+| `clk_core` skew at SS | <= 80 ps | 52.0 ps (own script), 46.9 ps (sign-off) | `make clock_figures` | met |
+| `clk_core` insertion from `clk_a` / `clk_b` at SS | <= 350 ps | 266.9 / 271.1 ps, mux included | `make clock_figures` | met |
+| Static IR drop per rail, 3 mW per macro | <= 3% (design figure 2%) | 0.91% VDD, 0.87% VSS | sign-off | met |
+| SLVT share of instances | <= 25% | 4.8% | `make vt_share` | met |
+| Starting utilization | 54% | 54.5% (63.8% after routing) | `make check_floorplan`, sign-off | met |
+| Die | 313.416 x 53.190 um | 16,670.6 um2 | sign-off `goals` | met |
+| Pins at their planned places | all | 271 of 271 | `make check_floorplan` | met |
 | Scan | 16 chains within 10% | 16 chains of 638 to 639 | `make check_floorplan` | met |
 | Scan shift through every chain | all chains | 16 of 16 on the final netlist | `make scan_shift` | met |
+| Final netlist equal to the RTL | equivalent | equivalent, spares and ECO included | `make equiv`, sign-off `equiv` | met |
 | Routing layers | M1 to M7, supply M8 and M9 | met | sign-off `routing` | met |
 | Lags, products per cycle | 40 to 64, >= 8 x lags | 64, 512 | bench workload | met |
 | Bench on RTL and both netlists | every run | 12 of 12 on each | sign-off `bench`, `gatesim` | met |
 | Coverage | 90% lines and branches | 100% / 99.1% | sign-off | met |
 | Mutants | 85% / 70% | 90% / 90% | sign-off | met |
-| Mode switch, RTL and netlist | no pulse < 500 ps, model match | shortest phase 500 ps, frames match | `make sims` | met |
+| Own checks fail on a planted fault | every check | 8 of 8 faults caught | sign-off `faults` | met |
+| Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 500 ps, model match | shortest phase 500 ps, frames match | `make sims` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make sims` | met |
 | Reset sweep over the commit and snapshot transfers | every case as specified | 690 and 414 cases on the RTL (`clk_a`, `clk_b`), 690 on the final netlist | `make reset_sweep` | met |
+| Timing models against flat timing | within 5 ps or 2% | within 0.5 ps | `make compare_models` | met |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make latency` | met |
 | Sample port to lag port | reported | 56 `clk_core` cycles at each ratio | `make latency` | -- |
 | Power on the workload | reported | 91.6 mW (58.6 mW in the macros) | sign-off | -- |
+
+The 58.6 mW of the macros is each macro's Liberty power at the workload
+(5.4 mW, mostly its clock pins at 1 GHz) plus the specification's 3 mW, which
+sign-off adds to each instance. The IR check takes the same 8.4 mW per macro.
+
+## Release 1.0
+
+Release 1.0 is commit 963a48c. Its figures come from run 007 (`make signoff` from a
+clean clone, SIGNOFF PASS) and run 008 (`signoff run signoff/corr_slice.toml
+--release` on the same build), recorded in [runs/](runs/). The hand-off views are
+built by `make views`, the LEF and each mode's SS and FF models are committed in
+[views/](views/), and [doc/integration.rst](doc/integration.rst) gives the chip
+team the views per mode, the pin plan, clock figures, grid share, spare cells, reset
+and mode-switch rules and the lag latency.
+
+**Closed:** sign-off in all three modes on one layout, every own script on that
+build, the pin plan, the grid at under 1% drop, spare cells with a scripted ECO
+stage, timing models for each mode and corner.
+
+**Open, and estimates:** the register-file macros have a typical timing view only
+and no layout, so paths through them and their power are estimates and they stand in
+the GDS as empty cells; ASAP7's LVS traces metal to pins and extracts no devices; the
+mode switch simulation runs without cell delays; the floorplan check reads placed
+databases only, and its routing layer test stops on a routed one; the pending list is
+empty.
+
+**RTL freeze** is declared at commit 3df07c6, the last RTL change, with the outline
+frozen at a die of 313.416 x 53.190 um (16,671 um2) and a core of 312.336 x 52.110 um.
 
 ## Using it
 
@@ -77,9 +95,10 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make views` | hand-off views: GDS, netlist, LEF, SPEF, and for each mode a resolved SDC and Liberty for SS, TT and FF |
 | `make compare_models` | reads the models back and compares their port arcs with the block's flat timing |
 | `make views_commit` | copies the LEF and each mode's SS and FF models into `views/` |
-| `make signoff` | rebuilds everything, runs the project's own scripts and the whole sign-off |
+| `make signoff` | rebuilds everything to GDS and the views, runs the project's own scripts and the whole sign-off |
 | `make clock_figures vt_share check_floorplan scan_shift sims latency reset_sweep` | the project's own checks |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
+| `make ir_estimate IR_POWER=...` | static drop of the grid, split by layer, at the instance powers of a sign-off run |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
