@@ -8,6 +8,9 @@
   localparam bit [15:0] ADDR_DELAY_WIDE_Y = 16'h0006;
   localparam bit [15:0] ADDR_COMMIT = 16'h0007;
   localparam bit [15:0] ADDR_STATUS = 16'h0008;
+  localparam bit [15:0] ADDR_SEQUENCE = 16'h0009;
+  localparam bit [15:0] ADDR_FRAMES = 16'h000A;
+  localparam bit [15:0] ADDR_OVERRUN = 16'h000B;
 
   // PORTS
   logic clk_a = 0;

@@ -17,10 +17,6 @@ module reset_sweep_tb;
   localparam int FIRST_FRAME_EDGES = 600;
   localparam int FRAME_TIMEOUT_EDGES = 4000;
 
-  localparam bit [15:0] ADDR_SEQUENCE = 16'h0009;
-  localparam bit [15:0] ADDR_FRAMES = 16'h000A;
-  localparam bit [15:0] ADDR_OVERRUN = 16'h000B;
-
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_COMMIT_ERROR = 1;
   localparam int STATUS_ACTIVE = 4;
