@@ -17,12 +17,6 @@ proc limit_violations {} {
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
-proc extract_all_modes {} {
-  extract_wires
-  read_modes_again
-  extract_wires
-}
-
 # Cells and the pins of every net, to find what the repair changed
 proc snapshot {} {
   set cells [dict create]

@@ -16,9 +16,7 @@ if {[file exists $run_dir/5_2_route_drc.rpt]} {
   close $handle
 }
 
-extract_wires
-read_modes_again
-extract_wires
+extract_all_modes
 stage_report 5_2_route_detail "detailed route, extracted" w
 set handle [open $run_dir/5_2_route_detail_report.txt a]
 puts $handle "  router DRC      $violations (5_2_route_drc.rpt)"

@@ -440,6 +440,14 @@ proc read_modes_again {} {
   set_mode $main_mode
 }
 
+# Routed stages extract, read the modes again on the extracted wires for their port
+# budgets, and extract once more for the modes just read.
+proc extract_all_modes {} {
+  extract_wires
+  read_modes_again
+  extract_wires
+}
+
 # Stages behind the clock tree time propagated clocks in every mode.
 proc load_corners {{tree_built 1}} {
   global min_routing_layer max_routing_layer min_clock_layer dont_use_cells main_mode
