@@ -65,6 +65,8 @@ built by `make views`, the LEF and each mode's SS and FF models are committed in
 [views/](views/), and [doc/integration.rst](doc/integration.rst) gives the chip
 team the views per mode, the pin plan, clock figures, grid share, spare cells, reset
 and mode-switch rules and the lag latency.
+Later commits that touched the flow scripts left the layout as it was: a rebuild
+after them gave a final DEF equal to run 007's, byte for byte.
 
 **Closed:** sign-off in all three modes on one layout, every own script on that
 build, the pin plan, the grid at under 1% drop, spare cells with a scripted ECO
