@@ -346,7 +346,8 @@ returns 0 and a write to it is ignored; both are acknowledged normally.
      - ``ID``
      - RO
      - --
-     - [31:16] 0x4743, [15:8] revision 1, [7:0] ``LAGS``
+     - [31:16] 0x4743, [15:8] revision (1 or 2, see `Revisions`_), [7:0]
+       ``LAGS``
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -411,7 +412,8 @@ the core uses.
 
 ``STATUS.BUSY`` is 1 while the commit request or its acknowledge is high, as
 seen on the ``clk_cfg`` side, so it is current even while ``clk_core`` is
-stopped. ``COMMIT_ERROR`` is sticky and cleared by writing 1 to bit 1.
+stopped. ``COMMIT_ERROR`` is set by a refused commit and cleared by writing 1
+to bit 1. In revision 2 an accepted commit clears it as well (see `Commit`_).
 ``SOURCE``, ``SETTLING``, ``ACTIVE``, ``SEQUENCE``, ``FRAMES`` and ``OVERRUN``
 come from the status snapshot that the core sends every 256 ``clk_core``
 cycles. ``SOURCE`` is the clock source in use (0 ``clk_a``, 1 ``clk_b``),
@@ -429,6 +431,13 @@ into the hold register and raises the commit request to ``clk_core``. A write
 to ``COMMIT`` while ``BUSY`` is 1 is refused. It sets ``COMMIT_ERROR`` and
 leaves the hold register and the pending request as they were, so the first
 commit is still taken. Only an accepted commit writes the hold register.
+
+In revision 1, ``COMMIT_ERROR`` stays set until a write of 1 to bit 1 of
+``STATUS``. In revision 2, an accepted commit also clears it, at the same edge
+at which it writes the hold register. ``COMMIT_ERROR`` then reads 1 exactly
+when a commit was refused since the last accepted commit or the last clearing
+write, whichever came later, so a driver can read it after each commit without
+a clearing write in between.
 
 The core sees the request after its two-stage synchronizer and takes the set
 (loads the hold register into the set in force):
@@ -458,6 +467,20 @@ Outcomes when requests meet:
      - Outcome
    * - ``COMMIT`` while a commit is pending or its acknowledge is high
      - refused, ``COMMIT_ERROR`` set, the pending commit completes unchanged
+   * - ``COMMIT`` accepted with ``COMMIT_ERROR`` set
+     - revision 1: the flag stays set; revision 2: the flag clears at the
+       edge that accepts the commit
+   * - ``COMMIT`` refused after an accepted one, while that one is pending
+     - ``COMMIT_ERROR`` set in both revisions; in revision 2 it stays set
+       until the next accepted commit or clearing write
+   * - Write of 1 to ``STATUS`` bit 1 while a commit is pending
+     - ``COMMIT_ERROR`` cleared, the pending commit completes unchanged
+   * - ``rst_cfg_n`` in any of the three cases above
+     - ``COMMIT_ERROR`` and the commit request cleared as `Resets`_ says;
+       the first access after the release finds the flag at 0
+   * - ``rst_core_n`` in any of the three cases above
+     - ``COMMIT_ERROR`` unchanged; the core takes a pending request once its
+       reset ends
    * - Two ``COMMIT`` writes in one integration, the second after ``BUSY`` fell
      - both taken, the second at the next boundary, each frame under one set
    * - ``COMMIT`` near an integration boundary
@@ -557,6 +580,27 @@ not yet taken it, the commit is cancelled. The core keeps its set in force and
 lowers its acknowledge when it sees the request fall. The minimum length of
 ``rst_cfg_n`` covers that time at the slowest ``clk_core`` (``clk_b``), so
 ``BUSY`` reads 0 after the reset if ``clk_core`` runs.
+
+Revisions
+---------
+
+Revision 2 is a metal-only change of revision 1; ports, timing, the pin plan
+and every register not named here are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - ``ID`` [15:8]
+     - 1
+     - 2
+   * - ``STATUS.COMMIT_ERROR`` on an accepted commit
+     - kept
+     - cleared
+
+Software tells the revisions apart by ``ID`` [15:8].
 
 Test mode
 ---------
