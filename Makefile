@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sims.mk
+include eco/eco.mk
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
