@@ -18,6 +18,10 @@ proc result {item pass detail} {
   lappend ::results [list $item [expr {$pass ? "PASS" : "FAIL"}] $detail]
 }
 
+proc skip {item reason} {
+  lappend ::results [list $item SKIP $reason]
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -43,6 +47,20 @@ lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
+# A layout is taken as routed once any signal net has a wire.
+set signal_nets 0
+set wired_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_nets
+  if {[$net getWire] ne "NULL"} {
+    incr wired_nets
+  }
+}
+set routed [expr {$wired_nets > 0}]
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -53,6 +71,8 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # The outline is set for 54% at the start, from the synthesized cells, taps and macros.
 # Scan flops and repair then add area, so the placed figure is held only below 65%.
+# The clock tree and hold buffers come later, and no bound was set for the routed figure,
+# so a routed layout only reports it.
 set used 0.0
 set taps 0.0
 foreach inst [$block getInsts] {
@@ -67,9 +87,16 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization_placed [expr {$utilization <= 65.0}] \
-  [format "%.1f %% of %.0f um2 core (at most 65 %%)" $utilization $core_area]
+if {$routed} {
+  skip utilization_placed [format "%.1f %% of %.0f um2 core after routing, the 65 %% bound is for placement only" \
+    $utilization $core_area]
+} else {
+  result utilization_placed [expr {$utilization <= 65.0}] \
+    [format "%.1f %% of %.0f um2 core (at most 65 %%)" $utilization $core_area]
+}
 
+# The starting figure counts synthesized cells and taps in the core, which routing keeps,
+# so it is judged on a routed layout too.
 set synth_area ""
 if {[info exists ::env(SYNTH_RESULTS)] && [file readable $::env(SYNTH_RESULTS)]} {
   set handle [open $::env(SYNTH_RESULTS)]
@@ -215,21 +242,54 @@ foreach place $places {
   }
 }
 result "pins at center" [expr {[llength $off_center] == 0}] \
-  "north and south pins more than 40 um off center: [llength $off_center] [lrange $off_center 0 9]"
+  [string trimright "north and south pins more than 40 um off center: [llength $off_center] [lrange $off_center 0 9]"]
 
 # ROUTING LAYERS
+# Signal wires, vias and pins stay on M1 to M7. Each wire is decoded shape by shape, and a
+# via counts on its upper layer.
+proc layer_level {layer} {
+  return [expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}]
+}
+
 set max_level [$block getMaxRoutingLayer]
 set max_name [expr {$max_level > 0 ? [[$tech findRoutingLayer $max_level] getName] : "unset"}]
-set high {}
+set high [dict create]
+set unrouted {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    foreach layer [$tech getLayers] {
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 7 && [$wire getLength $layer] > 0} {
-        lappend high [$net getName]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  } else {
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set level [layer_level [$decoder getLayer]]
+      if {$step == $odb::dbWireDecoder_TECH_VIA} {
+        set level [expr {max($level, [layer_level [[$decoder getTechVia] getTopLayer]])}]
+      } elseif {$step == $odb::dbWireDecoder_VIA} {
+        set level [expr {max($level, [layer_level [[$decoder getVia] getTopLayer]])}]
+      }
+      if {$level > 7} {
+        dict set high [$net getName] wire
+        break
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        set level [layer_level [$via getTopLayer]]
+      } else {
+        set level [layer_level [$shape getTechLayer]]
+      }
+      if {$level > 7} {
+        dict set high [$net getName] "special wire"
       }
     }
   }
@@ -240,14 +300,118 @@ foreach bterm [$block getBTerms] {
   }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > 7} {
-        lappend high [$bterm getName]
+      if {[layer_level [$box getTechLayer]] > 7} {
+        dict set high [$bterm getName] pin
       }
     }
   }
 }
-result "routing layers" [expr {$max_name eq "M7" && [llength $high] == 0}] \
-  "max routing layer $max_name (M7 expected), signal wires or pins above M7: [llength $high]"
+set examples {}
+dict for {name kind} $high {
+  if {[llength $examples] < 5} {
+    lappend examples "$name ($kind)"
+  }
+}
+set detail [format "max routing layer %s (M7 expected), signal wires or pins above M7: %d" $max_name [dict size $high]]
+if {[dict size $high]} {
+  append detail ", [join $examples {, }]"
+}
+result "routing layers" [expr {$max_name eq "M7" && [dict size $high] == 0}] $detail
+
+# A run that expects a routed layout fails on one without wires, which would otherwise
+# pass as a placed one.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1" && !$routed} {
+  result "routed nets" 0 "no signal net has a wire, and a routed layout was expected"
+} elseif {$routed} {
+  result "routed nets" [expr {[llength $unrouted] == 0}] \
+    [string trimright "[llength $unrouted] nets of two or more pins without a wire [lrange $unrouted 0 4]"]
+} else {
+  skip "routed nets" "no signal net has a wire before routing"
+}
+
+# SUPPLY STRAPS
+# The M8 and M9 straps of each supply net have the width and pitch of the grid script and
+# cross the whole core. The plan is read from that script, so a changed grid moves both.
+set grid_script [file join [file dirname [info script]] .. flow grid.tcl]
+set strap_plan [dict create]
+if {[file readable $grid_script]} {
+  set handle [open $grid_script]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*add_pdn_stripe\s+-grid\s+top\s+-layer\s+(M8|M9)\s} $line -> layer]} {
+      set options [dict create]
+      foreach {option value} [lrange $line 1 end] {
+        dict set options $option $value
+      }
+      if {[dict exists $options -width] && [dict exists $options -pitch] && [dict exists $options -spacing]} {
+        dict set strap_plan $layer [list [dict get $options -width] [dict get $options -spacing] [dict get $options -pitch]]
+      }
+    }
+  }
+  close $handle
+}
+
+foreach layer_name {M8 M9} {
+  if {![dict exists $strap_plan $layer_name]} {
+    result "supply straps $layer_name" 0 "no -width, -spacing and -pitch for $layer_name in the grid script"
+    continue
+  }
+  lassign [dict get $strap_plan $layer_name] width spacing pitch
+  set horizontal [expr {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL"}]
+  lassign [expr {$horizontal ? [list $core_y0 $core_y1 $core_x0 $core_x1] : [list $core_x0 $core_x1 $core_y0 $core_y1]}] \
+    across_start across_end along_start along_end
+  set problems {}
+  set counts {}
+  set centers [dict create]
+  foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set positions {}
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          lassign [box_um $shape] x0 y0 x1 y1
+          lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
+          if {abs(($high - $low) - $width) > 0.001} {
+            lappend problems [format "%s strap %.3f um wide" $supply [expr {$high - $low}]]
+          }
+          if {$start > $along_start + 0.01 || $end < $along_end - 0.01} {
+            lappend problems [format "%s strap at %.3f spans %.3f to %.3f" $supply [expr {($low + $high) / 2.0}] $start $end]
+          }
+          lappend positions [expr {($low + $high) / 2.0}]
+        }
+      }
+    }
+    set positions [lsort -real $positions]
+    lappend counts "$supply [llength $positions]"
+    dict set centers $supply $positions
+    if {[llength $positions] == 0} {
+      lappend problems "$supply has none"
+      continue
+    }
+    for {set i 1} {$i < [llength $positions]} {incr i} {
+      set step [expr {[lindex $positions $i] - [lindex $positions [expr {$i - 1}]]}]
+      if {abs($step - $pitch) > 0.001} {
+        lappend problems [format "%s straps %.3f um apart at %.3f" $supply $step [lindex $positions $i]]
+      }
+    }
+    if {[lindex $positions 0] - $across_start > $pitch || $across_end - [lindex $positions end] > $pitch} {
+      lappend problems [format "%s straps %.3f to %.3f leave more than a pitch of the core" $supply \
+        [lindex $positions 0] [lindex $positions end]]
+    }
+  }
+  set vdd [dict get $centers VDD]
+  set vss [dict get $centers VSS]
+  if {[llength $vdd] && [llength $vss] && abs(abs([lindex $vss 0] - [lindex $vdd 0]) - ($width + $spacing)) > 0.001} {
+    lappend problems [format "VSS %.3f um from VDD, %.3f planned" [expr {abs([lindex $vss 0] - [lindex $vdd 0])}] [expr {$width + $spacing}]]
+  }
+  set detail [format "%s, %.3f um wide at %.3f um pitch" [join $counts ", "] $width $pitch]
+  if {[llength $problems]} {
+    append detail ": [join [lrange $problems 0 4] {; }]"
+  }
+  result "supply straps $layer_name" [expr {[llength $problems] == 0}] $detail
+}
 
 # TAPS
 # Every row segment needs a tap within 30 um of each of its sites.
@@ -431,7 +595,7 @@ if {$stitched == 0} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set balanced [expr {$longest > 0 && ($longest - $shortest) <= 0.1 * $longest}]
   result "scan" [expr {$stitched == 16 && [llength $broken] == 0 && $balanced}] \
-    "$stitched of 16 chains stitched, lengths $shortest to $longest, [join $broken {; }]"
+    [string trimright "$stitched of 16 chains stitched, lengths $shortest to $longest, [join $broken {; }]" " ,"]
 }
 
 # MACRO SITES FOR EVERY LAGS
@@ -467,18 +631,17 @@ foreach variant $allowed_lags {
 }
 
 # REPORT
-set failures 0
+set counts [dict create PASS 0 FAIL 0 SKIP 0]
 set handle [open $::env(CHECK_REPORT) w]
 puts $handle "floorplan check of $check_file"
+puts $handle [format "%s layout, %d of %d signal nets wired" [expr {$routed ? "routed" : "placed"}] $wired_nets $signal_nets]
 foreach entry $results {
   lassign $entry item verdict detail
   puts $handle [format "%-4s %-28s %s" $verdict $item $detail]
-  if {$verdict eq "FAIL"} {
-    incr failures
-  }
+  dict incr counts $verdict
 }
-puts $handle "$failures failed, [expr {[llength $results] - $failures}] passed"
+puts $handle [format "%d failed, %d passed, %d skipped" [dict get $counts FAIL] [dict get $counts PASS] [dict get $counts SKIP]]
 close $handle
-if {$failures > 0} {
+if {[dict get $counts FAIL] > 0} {
   exit 1
 }
