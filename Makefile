@@ -1,7 +1,6 @@
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sims.mk
-include eco/eco.mk
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -434,3 +433,6 @@ $(RUN_DIR)/pin_plan.txt: $(RUN_DIR)/2_3_pins.odb ;
 
 doc/pin_order.rst: $(RUN_DIR)/final.def $(RUN_DIR)/pin_plan.txt scripts/pin_order.py
 	python3 scripts/pin_order.py $< $@ --plan $(RUN_DIR)/pin_plan.txt
+
+# REVISION 2
+include eco/eco.mk

@@ -25,3 +25,33 @@ rev2_src:
 # The patched RTL's netlist is the reference of the ECO's equivalence.
 rev2_synth: rev2_src
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(REV2_BUILD) RTL_SOURCES="$(REV2_RTL)" RTL_INCLUDE_DIRS=$(REV2_SRC)/rtl
+
+# THE ECO
+# Release 1.0's final database, with the change mapped onto spare gates and only the
+# touched nets routed again. A stage runs again only when its inputs' content changes.
+REV2_START_DB = $(RUN_DIR)/6_final.odb
+REV2_ECO_INPUTS = $(REV2_START_DB) eco/metal_eco.tcl $(CORNER_SETTINGS)
+
+.PHONY: rev2_eco rev2_gds
+rev2_eco: $(REV2_RUN)/eco.odb
+
+$(REV2_RUN)/eco.sha256: $(REV2_START_DB) FORCE
+	@mkdir -p $(REV2_RUN)
+	@sha256sum $(REV2_ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(REV2_RUN)/eco.odb: $(REV2_RUN)/eco.sha256
+	@echo "$(notdir $@) <- eco/metal_eco.tcl"
+	@IN_DB=$(REV2_START_DB) OUT_DB=$@ OUT_DEF=$(REV2_RUN)/eco.def OUT_NETLIST=$(REV2_RUN)/eco.v \
+	  ECO_REPORT=$(REV2_RUN)/eco_report.txt ECO_DRC_REPORT=$(REV2_RUN)/eco_drc.rpt \
+	  $(PNR) eco/metal_eco.tcl > $(REV2_RUN)/eco.log 2>&1 || { tail -30 $(REV2_RUN)/eco.log; rm -f $@; exit 1; }
+	@cat $(REV2_RUN)/eco_report.txt
+
+$(REV2_RUN)/eco.def $(REV2_RUN)/eco.v: $(REV2_RUN)/eco.odb ;
+
+rev2_gds: $(REV2_RUN)/eco.gds
+
+$(REV2_RUN)/eco.gds: $(REV2_RUN)/eco.def scripts/merge_gds.py
+	$(MERGE_GDS) --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(CELL_GDS) \
+	  --empty 'fakeregfile_*' --out $@ > $(REV2_RUN)/eco_gds.log 2>&1 || { tail -20 $(REV2_RUN)/eco_gds.log; exit 1; }
+	@tail -3 $(REV2_RUN)/eco_gds.log
