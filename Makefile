@@ -68,7 +68,7 @@ define check
 	  exit $$status
 endef
 
-.PHONY: all synth floorplan place cts_trial cts route eco final gds ci_flow picture check_floorplan clock_figures vt_share worst_paths ir_estimate outline clean FORCE
+.PHONY: all synth floorplan place cts_trial cts route eco final gds ci_flow picture check_floorplan check_floorplan_routed clock_figures vt_share worst_paths ir_estimate outline clean FORCE
 all: place
 
 # SYNTHESIS
@@ -220,6 +220,11 @@ CHECK_DB ?= $(RUN_DIR)/3_3_place_dp.odb
 check_floorplan: $(if $(filter $(RUN_DIR)/%,$(CHECK_DB)),$(CHECK_DB))
 	$(call check,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CHECK_DB) SYNTH_RESULTS=$(RUN_DIR)/synth_results.txt)
 
+# The same check on the routed layout, with its own report beside the placed one.
+ROUTED_CHECK_DB ?= $(RUN_DIR)/6_final.odb
+check_floorplan_routed: $(if $(filter $(RUN_DIR)/%,$(ROUTED_CHECK_DB)),$(ROUTED_CHECK_DB))
+	$(call check,scripts/check_floorplan.tcl,check_floorplan_routed,CHECK_DB=$(ROUTED_CHECK_DB) CHECK_ROUTED=1 SYNTH_RESULTS=$(RUN_DIR)/synth_results.txt)
+
 # Clock figures and the SLVT share of a layout, by default the final one. The limits can
 # be lowered to see the checks fail.
 CLOCK_DB ?= $(RUN_DIR)/6_final.odb
@@ -311,7 +316,7 @@ check-tools:
 # SIGN-OFF
 # Rebuilds the layout and the views from the sources, runs the project's own scripts and
 # the whole sign-off. Every script runs even when one fails, and any failure fails the target.
-OWN_CHECKS = clock_figures vt_share check_floorplan worst_paths compare_models sims latency reset_sweep
+OWN_CHECKS = clock_figures vt_share check_floorplan check_floorplan_routed worst_paths compare_models sims latency reset_sweep
 signoff: gds
 	$(MAKE) views
 	@status=0; for target in $(OWN_CHECKS); do \
