@@ -56,6 +56,13 @@ command = "make check_floorplan CHECK_DB=build/corr_slice/3_3_place_dp.odb THREA
 says = "1 off their place"
 needs = ["build/corr_slice/3_3_place_dp.odb"]
 
+[[fault]]
+name = "signal_wire_on_m8"
+build = "make fault_db FAULT_DB=build/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/signal_on_m8.tcl THREADS=1"
+command = "make check_floorplan_routed ROUTED_CHECK_DB=build/corr_slice/6_final.odb THREADS=1"
+says = "FAIL routing layers"
+needs = ["build/corr_slice/6_final.odb"]
+
 # COMMITTED VIEWS
 # The LEF and each mode's SS and FF models, committed under views/ by make views_commit.
 [[rebuilt]]
