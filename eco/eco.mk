@@ -55,3 +55,71 @@ $(REV2_RUN)/eco.gds: $(REV2_RUN)/eco.def scripts/merge_gds.py
 	$(MERGE_GDS) --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(CELL_GDS) \
 	  --empty 'fakeregfile_*' --out $@ > $(REV2_RUN)/eco_gds.log 2>&1 || { tail -20 $(REV2_RUN)/eco_gds.log; exit 1; }
 	@tail -3 $(REV2_RUN)/eco_gds.log
+
+# CHANGED PATHS
+# Each layout, mode and corner is timed in a session of its own; make -j runs them side by
+# side.
+REV2_PATHS_DIR = $(REV2_RUN)/eco_paths
+REV2_PATH_MODES = PLAYBACK REALTIME SHIFT
+REV2_PATH_CORNERS = SS FF
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+# $(1) before or after, $(2) mode, $(3) corner, $(4) database
+define rev2_path_session
+$(REV2_PATHS_DIR)/$(1)_$(2)_$(3).txt: $(4) eco/eco_paths.tcl flow/settings.tcl constraints/$(call lower,$(2)).sdc
+	@mkdir -p $$(@D)
+	@PATHS_CORNER=$(3) PATHS_SDC=constraints/$(call lower,$(2)).sdc CHECK_DB=$(4) PATHS_FILE=$$@ \
+	  $(LAYPNR) -exit -no_splash -threads 2 eco/eco_paths.tcl > $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(REV2_PATH_MODES),$(foreach corner,$(REV2_PATH_CORNERS),\
+  $(eval $(call rev2_path_session,before,$(mode),$(corner),$(REV2_START_DB)))\
+  $(eval $(call rev2_path_session,after,$(mode),$(corner),$(REV2_RUN)/eco.odb))))
+REV2_PATH_FILES = $(foreach side,before after,$(foreach mode,$(REV2_PATH_MODES),$(foreach corner,$(REV2_PATH_CORNERS),$(REV2_PATHS_DIR)/$(side)_$(mode)_$(corner).txt)))
+
+.PHONY: rev2_paths
+rev2_paths: $(REV2_PATH_FILES)
+	@rm -f $(REV2_RUN)/eco_paths.txt
+	@status=0; PATHS_DIR=$(REV2_PATHS_DIR) CHECK_REPORT=$(REV2_RUN)/eco_paths.txt $(PNR) eco/eco_paths.tcl > $(REV2_PATHS_DIR)/table.log 2>&1 || status=$$?; \
+	  if [ -s $(REV2_RUN)/eco_paths.txt ]; then cat $(REV2_RUN)/eco_paths.txt; else tail -20 $(REV2_PATHS_DIR)/table.log; echo "rev2_paths: no report"; status=1; fi; \
+	  exit $$status
+
+# HAND-OFF VIEWS
+# The views of release 1.0, written from the ECO's layout into build/rev2.
+REV2_VIEW_ARGS = BUILD_DIR=$(REV2_BUILD) VIEW_DB=$(REV2_RUN)/eco.odb VIEW_DEF=$(REV2_RUN)/eco.def \
+  VIEW_NETLIST=$(REV2_RUN)/eco.v VIEW_GDS=$(REV2_RUN)/eco.gds
+
+.PHONY: rev2_views rev2_views_commit
+rev2_views: $(REV2_RUN)/eco.odb $(REV2_RUN)/eco.gds
+	$(MAKE) --no-print-directory views $(REV2_VIEW_ARGS)
+
+# The ECO's SS and FF models are committed beside release 1.0's, under their own names.
+REV2_COMMITTED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
+rev2_views_commit: rev2_views
+	@for file in $(REV2_COMMITTED_MODELS); do cp $(REV2_RUN)/views/$$file views/$(DESIGN)_rev2_$${file#$(DESIGN)_}; \
+	  echo "views/$(DESIGN)_rev2_$${file#$(DESIGN)_}"; done
+
+# OWN CHECKS ON THE ECO
+# The project's scripts on the ECO's layout and netlist. The scan chains are release
+# 1.0's, since a metal-only change keeps every flop and its chain.
+REV2_CHECK_ARGS = BUILD_DIR=$(REV2_BUILD) RTL_SOURCES="$(REV2_RTL)" RTL_INCLUDE_DIRS=$(REV2_SRC)/rtl \
+  EQUIV_DB=$(REV2_RUN)/eco.odb EQUIV_CHAINS=$(RUN_DIR)/scan_chains.txt EQUIV_STAGES=$(REV2_RUN)/1_stages \
+  SIM_NETLIST=$(REV2_RUN)/eco.v CLOCK_DB=$(REV2_RUN)/eco.odb VT_DB=$(REV2_RUN)/eco.odb \
+  ROUTED_CHECK_DB=$(REV2_RUN)/eco.odb PATHS_DB=$(REV2_RUN)/eco.odb
+REV2_OWN_CHECKS = rev2_paths clock_figures vt_share check_floorplan_routed worst_paths equiv scan_shift \
+  reset_sim_netlist reset_sweep_netlist compare_models
+
+.PHONY: rev2_checks rev2_signoff
+rev2_checks: rev2_synth $(REV2_RUN)/eco.odb
+	@status=0; for target in $(REV2_OWN_CHECKS); do \
+	  if [ $$target = rev2_paths ]; then $(MAKE) --no-print-directory rev2_paths || { echo "own check rev2_paths failed"; status=1; }; \
+	  else $(MAKE) --no-print-directory $$target $(REV2_CHECK_ARGS) $(REV2_VIEW_ARGS) || { echo "own check $$target on the ECO failed"; status=1; }; fi; \
+	  done; exit $$status
+
+# Rebuilds revision 2 from release 1.0's final database (rebuilt first if its sources
+# changed), writes the views, runs the own checks on the ECO and the whole sign-off of
+# signoff/corr_slice_rev2.toml.
+rev2_signoff: rev2_synth rev2_gds
+	$(MAKE) --no-print-directory rev2_views
+	@status=0; $(MAKE) --no-print-directory rev2_checks || status=1; \
+	  $(SIGNOFF) run signoff/$(DESIGN)_rev2.toml -j $(THREADS) || status=1; \
+	  exit $$status

@@ -14,9 +14,7 @@ set eco_report $::env(ECO_REPORT)
 # Each net that the change reads or rewires, with the cell and pin that drive it in
 # release 1.0 and what it carries.
 set rev2_start_nets {
-  u_reg_file._084_ u_reg_file._296_ Y   {address_q is ID (0x0000)}
   u_reg_file._085_ u_reg_file._297_ Y   {address_q is not ID}
-  u_reg_file._051_ u_reg_file._263_ Y   {read this cycle, out of register reset}
   u_reg_file._099_ u_reg_file._311_ Y   {next reg_rdata[8]}
   u_reg_file._100_ u_reg_file._312_ Y   {no read this cycle, or register reset}
   u_reg_file._107_ u_reg_file._319_ Y   {next reg_rdata[9]}
@@ -32,11 +30,12 @@ set rev2_start_nets {
 #   rdata8: next reg_rdata[8] with the ID read taken out (revision 1 had ID[8] = 1)
 #   rdata9: next reg_rdata[9] with the ID read put in (revision 2 has ID[9] = 1)
 #   error:  next COMMIT_ERROR cleared by an accepted commit (commit_write with BUSY at 0)
-# Only short nets next to the flops lose a pin, so no wire above M5 has to go.
+# The gates read only nets whose wires stay on M5 and below, and only short nets next to
+# the flops lose a pin, so no wire above M5 has to go.
 set rev2_gates {
-  rdata8_n inv   {A u_reg_file._099_}
+  rdata8_n oai22 {A1 u_reg_file._085_ A2 u_reg_file._100_ B1 u_reg_file._099_ B2 u_reg_file._099_}
                  {}
-  rdata8   aoi22 {A1 u_reg_file._084_ A2 u_reg_file._051_ B1 @rdata8_n B2 @rdata8_n}
+  rdata8   inv   {A @rdata8_n}
                  {{u_reg_file.reg_rdata[8]$_DFFE_PP_} D}
   rdata9_n inv   {A u_reg_file._107_}
                  {}

@@ -7,3 +7,33 @@ design = "build/rev2/src/design.json"
 synth = "build/rev2/corr_slice/1_synth.v"
 def = "build/rev2/corr_slice/eco.def"
 gds = "build/rev2/corr_slice/eco.gds"
+
+# METAL ONLY
+# The ECO may change only the wires and vias of the nets that it touches, on M1 to M5.
+[frozen]
+start = "build/corr_slice/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "revision 2 keeps release 1.0's base layers and its wiring from M6 up"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Five new nets for the spares' outputs, eight nets that gain or lose a pin, and the two
+# tie nets of the cluster that lose the spares' inputs
+[[goal]]
+figure = "nets_rerouted"
+max = 15
