@@ -37,3 +37,34 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 15
+
+# COMMITTED VIEWS
+# The ECO's LEF is release 1.0's, unchanged; its SS and FF models are committed under
+# their own names by make rev2_views_commit.
+[[rebuilt]]
+committed = "views/corr_slice.lef"
+built = "build/rev2/corr_slice/views/corr_slice.lef"
+
+[[rebuilt]]
+committed = "views/corr_slice_rev2_playback_ss.lib"
+built = "build/rev2/corr_slice/views/corr_slice_playback_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_rev2_playback_ff.lib"
+built = "build/rev2/corr_slice/views/corr_slice_playback_ff.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_rev2_realtime_ss.lib"
+built = "build/rev2/corr_slice/views/corr_slice_realtime_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_rev2_realtime_ff.lib"
+built = "build/rev2/corr_slice/views/corr_slice_realtime_ff.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_rev2_shift_ss.lib"
+built = "build/rev2/corr_slice/views/corr_slice_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_rev2_shift_ff.lib"
+built = "build/rev2/corr_slice/views/corr_slice_shift_ff.lib"
