@@ -293,10 +293,11 @@ clean:
 FORCE:
 
 # CI
-# The function checks, the flow through placement with its checks, equivalence of the
-# stitched netlist with the RTL, the early sign-off on the placed DEF and the floorplan check.
+# The function checks of both releases, the flow through placement with its checks,
+# equivalence of the stitched netlist with the RTL, the early sign-off on the placed DEF and
+# the floorplan check.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= ci_function ci_flow equiv ci_early check_floorplan
+CI_STEPS ?= ci_function ci_rev2_function ci_flow equiv ci_early check_floorplan
 
 .PHONY: ci ci_function ci_early check-tools signoff
 ci:

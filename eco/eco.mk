@@ -123,3 +123,10 @@ rev2_signoff: rev2_synth rev2_gds
 	@status=0; $(MAKE) --no-print-directory rev2_checks || status=1; \
 	  $(SIGNOFF) run signoff/$(DESIGN)_rev2.toml -j $(THREADS) || status=1; \
 	  exit $$status
+
+# CI
+# The function checks of the patched RTL and its bench.
+CI_REV2_CHECKS ?= lock,design,bench
+.PHONY: ci_rev2_function
+ci_rev2_function: rev2_src
+	$(SIGNOFF) run signoff/$(DESIGN)_rev2.toml --only $(CI_REV2_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/rev2_function
