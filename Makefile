@@ -319,7 +319,7 @@ check-tools:
 # the whole sign-off. Every script runs even when one fails, and any failure fails the target.
 OWN_CHECKS = clock_figures vt_share check_floorplan check_floorplan_routed worst_paths compare_models sims latency reset_sweep
 signoff: gds
-	$(MAKE) views
+	$(MAKE) views handoff_sums
 	@status=0; for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; done; \
 	  $(MAKE) --no-print-directory equiv scan_shift EQUIV_DB=$(RUN_DIR)/6_final.odb || { echo "own check equiv scan_shift failed"; status=1; }; \
@@ -426,6 +426,18 @@ COMMITTED_VIEWS = $(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(foreach corner,ss
 views_commit: views
 	@mkdir -p views
 	@for view in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$view views/$$view; echo "views/$$view"; done
+
+# HAND-OFF CHECKSUMS
+# The sha256 of every hand-off view and of the final DEF, so that a later rebuild can be
+# compared with a release's run record.
+HANDOFF_DEF ?= $(VIEW_DEF)
+.PHONY: handoff_sums
+handoff_sums: views
+	@test -s $(HANDOFF_DEF) || { echo "handoff_sums: no DEF $(HANDOFF_DEF)"; exit 1; }
+	@{ cd $(VIEW_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum; } > $(RUN_DIR)/handoff_sums.new
+	@echo "$$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1)  $(notdir $(HANDOFF_DEF))" >> $(RUN_DIR)/handoff_sums.new
+	@mv $(RUN_DIR)/handoff_sums.new $(VIEW_DIR)/SHA256SUMS
+	@cat $(VIEW_DIR)/SHA256SUMS
 
 # LATENCY
 include tools/latency.mk

@@ -120,6 +120,7 @@ rev2_checks: rev2_synth $(REV2_RUN)/eco.odb
 # signoff/corr_slice_rev2.toml.
 rev2_signoff: rev2_synth rev2_gds
 	$(MAKE) --no-print-directory rev2_views
+	$(MAKE) --no-print-directory handoff_sums $(REV2_VIEW_ARGS) HANDOFF_DEF=$(REV2_RUN)/eco.def
 	@status=0; $(MAKE) --no-print-directory rev2_checks || status=1; \
 	  $(SIGNOFF) run signoff/$(DESIGN)_rev2.toml -j $(THREADS) || status=1; \
 	  exit $$status
@@ -130,3 +131,12 @@ CI_REV2_CHECKS ?= lock,design,bench
 .PHONY: ci_rev2_function
 ci_rev2_function: rev2_src
 	$(SIGNOFF) run signoff/$(DESIGN)_rev2.toml --only $(CI_REV2_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/rev2_function
+
+# PICTURE
+# A close-up of the spares and the rerouted nets, drawn from the ECO's DEF.
+ECO_PICTURE_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+$(REV2_RUN)/eco.png: $(REV2_RUN)/eco.def $(REV2_RUN)/eco_report.txt eco/picture_eco.py
+	$(KLAYOUT_PYTHON) eco/picture_eco.py --def $< --lef $(ECO_PICTURE_LEFS) --report $(REV2_RUN)/eco_report.txt --out $@
+
+doc/images/eco_rev2.png: $(REV2_RUN)/eco.png
+	convert $< -colors 64 $@
