@@ -68,3 +68,10 @@ built = "build/rev2/corr_slice/views/corr_slice_shift_ss.lib"
 [[rebuilt]]
 committed = "views/corr_slice_rev2_shift_ff.lib"
 built = "build/rev2/corr_slice/views/corr_slice_shift_ff.lib"
+
+# FAULTS
+# The bench shown catching a revision 2 that keeps COMMIT_ERROR over an accepted commit.
+[[fault]]
+patch = "tests/faults/commit_clear_lost.patch"
+build = "make rev2_src"
+fails = "bench"
