@@ -69,12 +69,15 @@ define rev2_path_session
 $(REV2_PATHS_DIR)/$(1)_$(2)_$(3).txt: $(4) eco/eco_paths.tcl flow/settings.tcl constraints/$(call lower,$(2)).sdc
 	@mkdir -p $$(@D)
 	@PATHS_CORNER=$(3) PATHS_SDC=constraints/$(call lower,$(2)).sdc CHECK_DB=$(4) PATHS_FILE=$$@ \
-	  $(LAYPNR) -exit -no_splash -threads 2 eco/eco_paths.tcl > $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); rm -f $$@; exit 1; }
+	  $(PNR) eco/eco_paths.tcl > $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(REV2_PATH_MODES),$(foreach corner,$(REV2_PATH_CORNERS),\
   $(eval $(call rev2_path_session,before,$(mode),$(corner),$(REV2_START_DB)))\
   $(eval $(call rev2_path_session,after,$(mode),$(corner),$(REV2_RUN)/eco.odb))))
 REV2_PATH_FILES = $(foreach side,before after,$(foreach mode,$(REV2_PATH_MODES),$(foreach corner,$(REV2_PATH_CORNERS),$(REV2_PATHS_DIR)/$(side)_$(mode)_$(corner).txt)))
+
+# Two threads a session, so that several run side by side
+$(REV2_PATH_FILES): THREADS = 2
 
 .PHONY: rev2_paths
 rev2_paths: $(REV2_PATH_FILES)
