@@ -41,6 +41,51 @@ module reset_sweep_tb;
   wire snapshot_toggle = dut.u_cfg_cross.snapshot_toggle;
 `endif
 
+  // HANDSHAKE PROBES
+  // The netlist keeps the RTL register names, and its flip-flops give QN.
+`ifdef NETLIST
+  wire probe_request = !dut.\u_cfg_cross.commit_request$_DFFE_PN0P_ .QN;
+  wire probe_ack = !dut.\u_cfg_cross.commit_ack$_SDFFE_PP0P_ .QN;
+  wire probe_commit_error = !dut.\u_reg_file.commit_error$_DFFE_PP_ .QN;
+  wire probe_snapshot_valid = !dut.\u_cfg_cross.snapshot_valid$_DFFE_PP_ .QN;
+  wire probe_snapshot_active = !dut.\u_cfg_cross.snapshot_active$_DFFE_PP_ .QN;
+  wire [45:0] probe_in_force = ~{
+    dut.\u_cfg_cross.delay_wide_y[8]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_y[7]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_y[6]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_y[5]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_y[4]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_y[3]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_y[2]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_y[1]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_y[0]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_x[8]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_x[7]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_x[6]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_x[5]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_x[4]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_x[3]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_x[2]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_wide_x[1]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_wide_x[0]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_narrow[8]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_narrow[7]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_narrow[6]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_narrow[5]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_narrow[4]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_narrow[3]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_narrow[2]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.delay_narrow[1]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.delay_narrow[0]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[15]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[14]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[13]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[12]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[11]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[10]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[9]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[8]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[7]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[6]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[5]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[4]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[3]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[2]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.int_len[1]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.int_len[0]$_SDFFE_PP1P_ .QN,
+    dut.\u_cfg_cross.ratio[1]$_SDFFE_PP0P_ .QN, dut.\u_cfg_cross.ratio[0]$_SDFFE_PP0P_ .QN,
+    dut.\u_cfg_cross.enable$_SDFFE_PP0P_ .QN};
+`else
+  wire probe_request = dut.u_cfg_cross.commit_request;
+  wire probe_ack = dut.u_cfg_cross.commit_ack;
+  wire probe_commit_error = dut.u_reg_file.commit_error;
+  wire probe_snapshot_valid = dut.u_cfg_cross.snapshot_valid;
+  wire probe_snapshot_active = dut.u_cfg_cross.snapshot_active;
+  wire [45:0] probe_in_force = {dut.u_cfg_cross.delay_wide_y, dut.u_cfg_cross.delay_wide_x,
+                                dut.u_cfg_cross.delay_narrow, dut.u_cfg_cross.int_len, dut.u_cfg_cross.ratio,
+                                dut.u_cfg_cross.enable};
+`endif
+
   // CONFIGURATION SETS
   typedef struct {
     bit [1:0] control;
@@ -85,15 +130,24 @@ module reset_sweep_tb;
   int case_errors = 0;
   string case_label = "";
   string first_error = "";
+  string case_first_errors[$];
+  string last_message = "";
+  int printed = 0;
   int commit_outcomes[reset_kind_t][2];  // swept commit dropped or in force, by reset
 
+  // A per-edge check that keeps failing in one case prints once.
   function automatic void fail(string message);
     errors++;
+    if (case_errors == 0)
+      case_first_errors.push_back($sformatf("%s: %s", case_label, message));
     case_errors++;
     if (errors == 1)
       first_error = $sformatf("%s: %s", case_label, message);
-    if (errors <= 40)
+    if (printed < 40 && message != last_message) begin
       $display("[%0t] error: %s: %s", $time, case_label, message);
+      printed++;
+    end
+    last_message = message;
   endfunction
 
   function automatic void note(string message);
@@ -105,6 +159,7 @@ module reset_sweep_tb;
   real core_period = 1.0;
   real phase_b = 0.3;
   real phase_cfg = 2.7;
+  bit scan_loading = 0;  // the bench drives clk_scan itself
 
   initial begin
     if ($test$plusargs("source_b")) begin
@@ -122,7 +177,7 @@ module reset_sweep_tb;
       end
       begin
         #1.1;
-        forever #5.0 clk_scan = ~clk_scan;
+        forever #5.0 if (!scan_loading) clk_scan = ~clk_scan;
       end
     join
   end
@@ -215,6 +270,311 @@ module reset_sweep_tb;
     if (checking && rst_core_n && lag_valid === 1'b1 && lag_ready && lag_data[63] === 1'b1)
       headers.push_back(lag_data);
 
+  // COMMIT HANDSHAKE MODEL
+  // From each power-on reset on, a model of the commit handshake follows the rules of the
+  // interface specification (Register port, Commit, Resets) at every edge of clk_cfg and
+  // clk_core and is compared with the request, acknowledge, COMMIT_ERROR, set in force and
+  // snapshot registers. A synchronizer stage holds a mask of the values it may have (bit 0
+  // for 0, bit 1 for 1), because an edge of the other clock at the same instant may or may
+  // not be seen.
+  localparam bit [1:0] MAY_0 = 2'b01;
+  localparam bit [1:0] MAY_1 = 2'b10;
+  localparam bit [1:0] MAY_EITHER = 2'b11;
+
+  function automatic bit [1:0] value_mask(logic value);
+    return value === 1'b1 ? MAY_1 : value === 1'b0 ? MAY_0 : MAY_EITHER;
+  endfunction
+
+  function automatic bit [45:0] in_force_bits(set_t set);
+    return {set.delay_wide_y, set.delay_wide_x, set.delay_narrow, set.int_len, set.ratio, set.control[0]};
+  endfunction
+
+  bit model_on = 0;
+  bit swept_reset = 0;  // the reset under way is the swept one
+  int revision = 0;  // ID[15:8], read after the reference commit; 0 allows either rule
+
+  // clk_cfg side
+  bit cfg_release_1;
+  bit cfg_release_2;
+  bit model_request;
+  bit request_before_change;
+  realtime request_change_time = -1;
+  realtime cfg_reset_time = -1;
+  bit [1:0] ack_stage_1;
+  bit [1:0] ack_stage_2;
+  bit model_commit_error;
+  bit last_reg_ack;
+  set_t staged;
+  set_t hold;
+  bit hold_known;
+
+  // clk_core side
+  bit [1:0] request_stage_1;
+  bit [1:0] request_stage_2;
+  bit core_known;
+  bit [45:0] in_force;
+  bit integration_possible;
+  bit held_active;  // ACTIVE in the core's held snapshot
+  bit held_active_before;
+  realtime held_change_time = -1;
+  bit last_snapshot_valid;
+  bit last_snapshot_active;
+  realtime core_edge_time = -1;
+  logic ack_before_edge;
+  logic toggle_before_edge;
+
+  task automatic start_model();
+    model_on = 1;
+    cfg_release_1 = 0;
+    cfg_release_2 = 0;
+    model_request = 0;
+    request_change_time = -1;
+    ack_stage_1 = MAY_EITHER;
+    ack_stage_2 = MAY_EITHER;
+    model_commit_error = 0;
+    last_reg_ack = 0;
+    staged = RESET_SET;
+    hold_known = 0;
+    request_stage_1 = MAY_EITHER;
+    request_stage_2 = MAY_EITHER;
+    core_known = 0;
+    in_force = in_force_bits(RESET_SET);
+    integration_possible = 0;
+    held_active = 0;
+    held_change_time = -1;
+    last_snapshot_valid = 0;
+    last_snapshot_active = 0;
+  endtask
+
+  task automatic set_model_request(bit value, realtime when);
+    if (value != model_request) begin
+      request_before_change = model_request;
+      request_change_time = when;
+      model_request = value;
+    end
+  endtask
+
+  // Register reset
+  // The reset is asserted at once and clears the commit request with it.
+  always @(negedge rst_cfg_n) begin
+    if (model_on) begin
+      cfg_release_1 = 0;
+      cfg_release_2 = 0;
+      cfg_reset_time = $realtime;
+      set_model_request(0, $realtime);
+      #0.001;
+      if (model_on && probe_request !== 1'b0)
+        fail($sformatf("the commit request reads %b after rst_cfg_n fell (%s)", probe_request,
+                       swept_reset ? "swept reset" : "power-on reset"));
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    ack_before_edge = probe_ack;
+    toggle_before_edge = snapshot_toggle;
+  end
+
+  // clk_cfg edge
+  // The edge is judged 1 ps after it, when the zero-delay design has settled.
+  always @(posedge clk_cfg) begin
+    realtime edge_time;
+    bit in_reset;
+    bit [1:0] ack_seen;
+    bit [1:0] ack_sample;
+    bit performed;
+    bit write;
+    bit commit;
+    bit matched;
+    bit accepted;
+    bit [1:0] busy_read;
+    bit next_request;
+    bit next_error;
+    bit [15:0] address;
+    bit [31:0] data;
+    edge_time = $realtime;
+    if (model_on) begin
+      in_reset = !cfg_release_2;
+      #0.001;
+      if (!rst_cfg_n)
+        in_reset = 1;
+    end
+    // A new start state may have been drawn in the meantime.
+    if (model_on) begin
+      // Synchronizers
+      ack_seen = ack_stage_2;
+      ack_sample = value_mask(probe_ack);
+      if (core_edge_time >= edge_time)
+        ack_sample |= value_mask(ack_before_edge);
+      ack_stage_2 = ack_stage_1;
+      ack_stage_1 = ack_sample;
+      cfg_release_2 = rst_cfg_n && cfg_release_1;
+      cfg_release_1 = rst_cfg_n;
+
+      // Access performed at this edge
+      performed = !in_reset && !last_reg_ack && reg_ack === 1'b1;
+      last_reg_ack = reg_ack === 1'b1;
+      write = performed && reg_we;
+      address = reg_addr;
+      data = reg_wdata;
+      commit = write && address == ADDR_COMMIT;
+
+      // Request and COMMIT_ERROR, for each value that the acknowledge synchronizer may hold
+      matched = 0;
+      accepted = 0;
+      busy_read = 0;
+      for (int option = 0; option < 4; option++) begin
+        bit busy;
+        bit seen;
+        int rule;
+        seen = option[0];
+        rule = option[1] ? 2 : 1;
+        if (!ack_seen[seen] || (revision != 0 && rule != revision))
+          continue;
+        busy = model_request || seen;
+        busy_read |= value_mask(busy);
+        next_request = model_request;
+        next_error = model_commit_error;
+        if (in_reset) begin
+          next_request = 0;
+          next_error = 0;
+        end else begin
+          if (commit && !busy)
+            next_request = 1;
+          else if (seen)
+            next_request = 0;
+          if (commit && busy)
+            next_error = 1;
+          else if (commit && rule == 2)
+            next_error = 0;
+          else if (write && address == ADDR_STATUS && data[STATUS_COMMIT_ERROR])
+            next_error = 0;
+        end
+        if (!matched && probe_request === next_request && probe_commit_error === next_error) begin
+          matched = 1;
+          accepted = commit && !busy;
+        end
+      end
+      if (!matched)
+        fail($sformatf("clk_cfg edge: request %b and COMMIT_ERROR %b, expected %b and %b%s", probe_request,
+                       probe_commit_error, next_request, next_error,
+                       ack_seen == MAY_EITHER ? " or the outcome of the other acknowledge value" : ""));
+
+      // STATUS as read at this edge
+      if (performed && !reg_we && address == ADDR_STATUS) begin
+        if (reg_rdata[STATUS_BUSY] === 1'b1 ? !busy_read[1] : reg_rdata[STATUS_BUSY] === 1'b0 ? !busy_read[0] : 1)
+          fail($sformatf("STATUS read gives BUSY %b, expected %s", reg_rdata[STATUS_BUSY],
+                         busy_read == MAY_1 ? "1" : "0"));
+        if (reg_rdata[STATUS_COMMIT_ERROR] !== model_commit_error)
+          fail($sformatf("STATUS read gives COMMIT_ERROR %b, expected %b", reg_rdata[STATUS_COMMIT_ERROR],
+                         model_commit_error));
+      end
+
+      if (accepted) begin
+        hold = staged;
+        hold_known = 1;
+      end
+      set_model_request(probe_request === 1'b1, edge_time);
+      model_commit_error = probe_commit_error === 1'b1;
+
+      // Staged set
+      if (in_reset)
+        staged = RESET_SET;
+      else if (write)
+        case (address)
+          ADDR_CONTROL: staged.control = data[1:0];
+          ADDR_RATIO: staged.ratio = data[1:0];
+          ADDR_INT_LEN: staged.int_len = data[15:0];
+          ADDR_DELAY_NARROW: staged.delay_narrow = data[8:0];
+          ADDR_DELAY_WIDE_X: staged.delay_wide_x = data[8:0];
+          ADDR_DELAY_WIDE_Y: staged.delay_wide_y = data[8:0];
+          default: ;
+        endcase
+
+      // Snapshot registers
+      if (in_reset && (probe_snapshot_valid !== 1'b0 || probe_snapshot_active !== 1'b0))
+        fail($sformatf("snapshot SNAPSHOT %b and ACTIVE %b at a clk_cfg edge in the register reset",
+                       probe_snapshot_valid, probe_snapshot_active));
+      // A load takes what the core holds, which is at most four clk_cfg cycles old.
+      if (!in_reset && probe_snapshot_valid === 1'b1
+          && (!last_snapshot_valid || probe_snapshot_active !== last_snapshot_active)
+          && probe_snapshot_active !== held_active
+          && !(edge_time - held_change_time <= 50.0 && probe_snapshot_active === held_active_before))
+        fail($sformatf("snapshot loads ACTIVE %b, but the core held %b", probe_snapshot_active, held_active));
+      last_snapshot_valid = probe_snapshot_valid === 1'b1;
+      last_snapshot_active = probe_snapshot_active === 1'b1;
+    end
+  end
+
+  // clk_core edge
+  always @(posedge clk_core) begin
+    realtime edge_time;
+    bit reset_edge;
+    bit [1:0] request_seen;
+    bit [1:0] request_sample;
+    bit ack_now;
+    bit took;
+    bit [45:0] expected;
+    edge_time = $realtime;
+    if (model_on)
+      #0.002;
+    if (model_on) begin
+      reset_edge = core_edges <= 2;
+      request_sample = value_mask(model_request);
+      if (request_change_time >= edge_time)
+        request_sample |= value_mask(request_before_change);
+      request_seen = request_stage_2;
+      request_stage_2 = request_stage_1;
+      request_stage_1 = request_sample;
+      ack_now = probe_ack === 1'b1;
+      if ($isunknown(probe_ack))
+        fail("the commit acknowledge is unknown");
+
+      // Snapshot held in the core, cleared by the core reset
+      if (rst_core_n && (reset_edge || snapshot_toggle !== toggle_before_edge)
+          && held_active != (!reset_edge && in_force[0])) begin
+        held_active_before = held_active;
+        held_active = !reset_edge && in_force[0];
+        held_change_time = edge_time;
+      end
+
+      if (!rst_core_n) begin
+        // An edge at the instant of the core reset: start again from the next reset edge
+        core_known = 0;
+        request_stage_1 = MAY_EITHER;
+        request_stage_2 = MAY_EITHER;
+      end else if (reset_edge) begin
+        if (ack_now)
+          fail($sformatf("the commit acknowledge reads 1 at clk_core edge %0d of the core reset", core_edges));
+        if (probe_in_force !== in_force_bits(RESET_SET))
+          fail($sformatf("set in force %h at clk_core edge %0d of the core reset, expected the reset set",
+                         probe_in_force, core_edges));
+        in_force = in_force_bits(RESET_SET);
+        integration_possible = 0;
+        core_known = 1;
+      end else if (core_known) begin
+        took = !ack_before_edge && ack_now;
+        if (took && !request_seen[1])
+          fail($sformatf("the core took a commit that it could not see: the request was low two clk_core edges before%s",
+                         cfg_reset_time >= 0 && $realtime - cfg_reset_time < 100.0 ?
+                         $sformatf(", %0.3f ns after rst_cfg_n fell", $realtime - cfg_reset_time) : ""));
+        if (!ack_before_edge && !ack_now && request_seen == MAY_1 && !integration_possible)
+          fail("the core saw the commit request with no integration open and did not take it");
+        if (ack_before_edge && ack_now && request_seen == MAY_0)
+          fail("the commit acknowledge stays high two clk_core edges after the request fell");
+        if (ack_before_edge && !ack_now && !request_seen[0])
+          fail("the commit acknowledge fell while the core still saw the request");
+        expected = took && hold_known ? in_force_bits(hold) : took ? probe_in_force : in_force;
+        if (probe_in_force !== expected)
+          fail($sformatf("set in force %h, expected %h%s", probe_in_force, expected,
+                         took ? " from the commit taken at this edge" : " unchanged"));
+        in_force = probe_in_force;
+        if (in_force[0])
+          integration_possible = 1;
+      end
+    end
+  end
+
   `include "register_access.svh"
 
   // RESETS
@@ -290,12 +650,27 @@ module reset_sweep_tb;
     repeat (5) @(posedge clk_cfg);
   endtask
 
+  // REVISION
+  // Revision 2 clears COMMIT_ERROR on an accepted commit, revision 1 keeps it.
+  task automatic read_revision();
+    bit [31:0] data;
+    reg_read(ADDR_ID, data);
+    revision = data[15:8];
+    note($sformatf("ID reads %h, revision %0d", data, revision));
+    if (revision != 1 && revision != 2) begin
+      fail($sformatf("ID reads %h, which names no known revision", data));
+      revision = 0;
+    end
+  endtask
+
   // POWER-ON RESET
   // Both resets together from the random start state, then every register's reset value
   task automatic power_on();
     bit [31:0] data;
     @(negedge clk_cfg);
     checking = 1;
+    swept_reset = 0;
+    start_model();
     apply_reset(RESET_BOTH);
     repeat (3) @(negedge clk_cfg);
     reg_read(ADDR_STATUS, data);
@@ -315,6 +690,7 @@ module reset_sweep_tb;
   task automatic inject_reset(reset_kind_t kind, bit on_cfg, int index);
     if (kind == RESET_NONE)
       return;
+    swept_reset = 1;
     if (on_cfg) begin
       repeat (index) @(posedge clk_cfg);
       #(0.3 * 10.0);
@@ -337,6 +713,56 @@ module reset_sweep_tb;
       reads++;
     end while (status[STATUS_BUSY] !== 1'b0 && reads < BUSY_POLLS);
   endtask
+
+  // NETLIST START STATE
+  // Before each case every flip-flop of the netlist takes a random bit, forced onto its
+  // data net over one edge of clk_scan, and the register-file macros take random words.
+  // Test mode routes clk_scan to both domains and scan_en opens the clock gates. The
+  // latches are not drawn; they follow their inputs within a cycle.
+  int start_draws = 0;
+  int draw_seed = 1;  // a stream of its own, so that the clock phases stay those of --seed
+
+`ifdef NETLIST
+  `include "start_state.svh"
+
+  task automatic draw_start_state();
+    int missed;
+    for (int index = 0; index < START_FLOPS; index += 32)
+      start_bits[index+:32] = $random(draw_seed);
+    scan_loading = 1;
+    clk_scan = 0;
+    mode_test = 1;
+    scan_en = 1;
+    hold_start_bits();
+
+    // The second edge and the wait let every flip-flop whose drawn reset is off take its bit,
+    // including those on clk_a and clk_b.
+    repeat (2) begin
+      #0.5 clk_scan = 1;
+      #0.5 clk_scan = 0;
+    end
+    #2.0;
+    missed = missed_start_bits();
+    release_start_bits();
+    scan_en = 0;
+    mode_test = 0;
+    scan_loading = 0;
+    if (missed != 0)
+      fail($sformatf("%0d of %0d flip-flops did not take their drawn bit", missed, START_FLOPS));
+    for (int word = 0; word < 64; word++) begin
+      dut.\u_bank_xw.u_memory.u_macro .memory[word] = {$random(draw_seed), $random(draw_seed)};
+      dut.\u_bank_xe.u_memory.u_macro .memory[word] = {$random(draw_seed), $random(draw_seed)};
+      dut.\u_bank_yw.u_memory.u_macro .memory[word] = {$random(draw_seed), $random(draw_seed)};
+      dut.\u_bank_ye.u_memory.u_macro .memory[word] = {$random(draw_seed), $random(draw_seed)};
+    end
+    for (int word = 0; word < 128; word++) begin
+      dut.\u_corr.u_hist_nx.u_sram.u_macro .memory[word] = {$random(draw_seed), $random(draw_seed)};
+      dut.\u_corr.u_hist_wx.u_sram.u_macro .memory[word] = {$random(draw_seed), $random(draw_seed)};
+      dut.\u_corr.u_hist_wy.u_sram.u_macro .memory[word] = {$random(draw_seed), $random(draw_seed)};
+    end
+    start_draws++;
+  endtask
+`endif
 
   // CASE
   int snapshot_phase = 0;
@@ -367,15 +793,23 @@ module reset_sweep_tb;
                              transfer == TRANSFER_COMMIT ? "commit" : "snapshot", kind_name(kind),
                              on_cfg ? "clk_cfg" : "clk_core", index);
     case_errors = 0;
+    last_message = "";
 
     // Start state
+    // Nothing is judged from the new start state until its power-on reset.
     @(negedge clk_cfg);
     #0.1;
+    checking = 0;
+    model_on = 0;
 `ifdef REDRAW_STATE
     `REDRAW_STATE(number + 1);
     #0.01;
     if (reg_rdata !== 32'd0)
       redrawn++;
+    start_draws++;
+`endif
+`ifdef NETLIST
+    draw_start_state();
 `endif
     repeat (2) @(negedge clk_cfg);
     power_on();
@@ -461,6 +895,8 @@ module reset_sweep_tb;
       fail("ACTIVE reads 0, rst_cfg_n changed the set in force");
     if (kind == RESET_NONE && active !== 1'b1)
       fail("ACTIVE reads 0 after the commit");
+    if (active !== in_force[0])
+      fail($sformatf("ACTIVE reads %b with ENABLE %b in force", active, in_force[0]));
     if (has_core(kind)) begin
       if (core_edges < FIRST_FRAME_EDGES && frames_after !== 0)
         fail($sformatf("FRAMES reads %0d before a frame can end after the core reset", frames_after));
@@ -548,9 +984,13 @@ module reset_sweep_tb;
 `ifdef REDRAW_STATE
     note($sformatf("reg_rdata read nonzero straight after %0d of %0d redraws", redrawn, cases + 1));
 `endif
+    note($sformatf("start states drawn: %0d", start_draws));
     foreach (commit_outcomes[kind])
       note($sformatf("swept commit after %s: in force in %0d cases, dropped in %0d", kind_name(kind),
                      commit_outcomes[kind][1], commit_outcomes[kind][0]));
+    foreach (case_first_errors[index])
+      if (index < 30)
+        note($sformatf("failed %s", case_first_errors[index]));
     $display("RESET_SWEEP cases %0d (commit %0d, snapshot %0d) and the reference, failed %0d", cases,
              cases_by_transfer[TRANSFER_COMMIT], cases_by_transfer[TRANSFER_SNAPSHOT], failed_cases);
     if (errors == 0)
@@ -564,15 +1004,21 @@ module reset_sweep_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("transfer=%s", transfer_only));
     void'($value$plusargs("reset=%s", kind_only));
+    void'($value$plusargs("draw_seed=%d", draw_seed));
     cases_by_transfer[TRANSFER_COMMIT] = 0;
     cases_by_transfer[TRANSFER_SNAPSHOT] = 0;
     #1;
     note($sformatf("clk_core from %s, clk_b phase %0.3f ns, clk_cfg phase %0.3f ns", source_b ? "clk_b" : "clk_a",
                    phase_b, phase_cfg));
     note($sformatf("start state: reg_rdata %h, reg_ack %b, lag_valid %b", reg_rdata, reg_ack, lag_valid));
+`ifdef NETLIST
+    note($sformatf("start states: %0d flip-flops and 7 macros drawn before each case, %0d latches left",
+                   START_FLOPS, START_OTHERS));
+`endif
 
     // The reference commit measures the window that the commit sweep covers.
     run_case(-1, TRANSFER_COMMIT, RESET_NONE, 0, 0);
+    read_revision();
     snapshot_phase = toggle_edge % SNAPSHOT_PERIOD;
     note($sformatf("commit window %0d clk_core and %0d clk_cfg rising edges", window_core[TRANSFER_COMMIT],
                    window_cfg[TRANSFER_COMMIT]));
