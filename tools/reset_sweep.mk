@@ -1,10 +1,16 @@
 # RESET SWEEP
-# The RTL runs redraw every register of the slice before each case. The netlist runs in
-# four states from flop values drawn once at time zero, so each shard takes its own seed.
+# The RTL runs redraw every register of the slice before each case. The netlist runs force
+# a random bit into every flip-flop and write random words into the macros before each case,
+# from tasks that tests/reset_sweep/start_state.py writes for the netlist. The latches keep
+# the values that -initreg draws at time zero, and each shard takes its own seed.
 RESET_SWEEP_RTL_OPTIONS = --two-state=random:$(SIM_SEED) --two-state-module corr_slice --two-state-untimed \
   --two-state-fast -DREDRAW_STATE='$$poppy_redraw'
 RESET_SWEEP_SHARDS = commit_core commit_cfg commit_both snapshot_core snapshot_cfg snapshot_both
 RESET_SWEEP_NETLIST_TARGETS = $(addprefix reset_sweep_netlist_,$(RESET_SWEEP_SHARDS))
+
+# Netlist under test, for example the ECO's: make reset_sweep_netlist RESET_SWEEP_NETLIST=PATH
+RESET_SWEEP_NETLIST ?= $(SIM_NETLIST)
+RESET_SWEEP_NETLIST_TIMEOUT_S ?= 1500
 
 .PHONY: reset_sweep reset_sweep_rtl reset_sweep_rtl_b reset_sweep_netlist $(RESET_SWEEP_NETLIST_TARGETS)
 
@@ -18,8 +24,14 @@ reset_sweep_rtl_b:
 # One shard for each transfer and reset
 $(foreach index,1 2 3 4 5 6,$(eval reset_sweep_netlist_$(word $(index),$(RESET_SWEEP_SHARDS)): RESET_SWEEP_SEED = $(SIM_SEED)$(index)))
 
+$(RESET_SWEEP_NETLIST_TARGETS): SIM_TIMEOUT_S = $(RESET_SWEEP_NETLIST_TIMEOUT_S)
+
 $(RESET_SWEEP_NETLIST_TARGETS): reset_sweep_netlist_%:
-	$(call simulate,reset_sweep_netlist_$*,reset_sweep_tb,tests/reset_sweep/reset_sweep_tb.sv,$(abspath $(SIM_NETLIST)),RESET_SWEEP PASS,-DNETLIST -initreg random:$(RESET_SWEEP_SEED) +transfer=$(firstword $(subst _, ,$*)) +reset=$(lastword $(subst _, ,$*)))
+	@test -s $(RESET_SWEEP_NETLIST) || { echo "reset_sweep_netlist_$*: missing $(RESET_SWEEP_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/reset_sweep_netlist_$*
+	python3 tests/reset_sweep/start_state.py --netlist $(abspath $(RESET_SWEEP_NETLIST)) --cells $(SIM_RVT_MODELS) \
+	  --out $(SIM_DIR)/reset_sweep_netlist_$*/start_state.svh
+	$(call simulate,reset_sweep_netlist_$*,reset_sweep_tb,tests/reset_sweep/reset_sweep_tb.sv,$(abspath $(RESET_SWEEP_NETLIST)),RESET_SWEEP PASS,-DNETLIST +incdir+$(SIM_DIR)/reset_sweep_netlist_$* -initreg random:$(RESET_SWEEP_SEED) +draw_seed=$(RESET_SWEEP_SEED) +transfer=$(firstword $(subst _, ,$*)) +reset=$(lastword $(subst _, ,$*)))
 
 reset_sweep_netlist: $(RESET_SWEEP_NETLIST_TARGETS)
 
