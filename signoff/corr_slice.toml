@@ -50,6 +50,12 @@ command = "make reset_sweep_rtl"
 says = "RESET_SWEEP FAIL"
 
 [[fault]]
+name = "request_cleared_late_sweep"
+patch = "tests/faults/request_sync_clear.patch"
+command = "make reset_sweep_rtl"
+says = "RESET_SWEEP FAIL"
+
+[[fault]]
 name = "pin_off_plan"
 build = "make fault_db FAULT_DB=build/corr_slice/3_3_place_dp.odb FAULT_SCRIPT=tests/faults/moved_pin.tcl THREADS=1"
 command = "make check_floorplan CHECK_DB=build/corr_slice/3_3_place_dp.odb THREADS=1"
