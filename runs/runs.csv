@@ -7,3 +7,4 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 006,2026-12-23,e3c58a2,sign-off (all checks),64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF FAIL on the SLVT fault's build only (dont_touch spares); pin plan; IR 0.91%; 110 spares; ECO added 131 hold buffers
 007,2026-12-23,963a48c,make signoff from a clean clone,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS (30 checks); own scripts pass; final DEF equal to run 006; IR 0.91% / 0.87%; 8 of 8 faults caught
 008,2026-12-23,963a48c,release run (signoff --release),64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS (31 checks) with lock and rebuilt views; release 1.0
+009,2026-12-23,96b54ed,revision 2 metal ECO and sign-off (working build),64,47291,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice-rev2 (31 checks); 5 spares; 15 nets on M1-M5; frozen 15/15; not a clean clone
