@@ -345,7 +345,36 @@ cells of their cluster, and the gates are ``dont_touch``. Each cluster holds
 NAND2, NOR2, INV, BUF, AOI22, OAI22 and XOR2 gates and two flip-flops, whose
 clock pins are on ``clk_core``. :doc:`plan` gives the mix and places. The
 flow's ECO stage (``flow/eco.tcl``) repairs and reroutes only changed nets on
-the routed database and reports every change.
+the routed database and reports every change. Revision 2 uses five gates of the
+center cluster (``spare_center_oai22_0`` and ``_1``, ``spare_center_inv_0`` and
+``_1``, ``spare_center_aoi22_0``); the other 105 stay free.
+
+Revision 2
+----------
+
+Revision 2 is release 1.0's layout with a metal-only ECO (``eco/``, run 009).
+The base layers, placement, pins, LEF and clock tree are release 1.0's, and the
+wires of M6 to M9 too; 15 nets on M1 to M5 change. What changes for the chip:
+
+- The timing models: ``views/corr_slice_rev2_<mode>_<corner>.lib`` replace
+  ``views/corr_slice_<mode>_<corner>.lib``. Only arcs that the register port's
+  read path and ``reg_rdata`` touch differ; every port, pin and the LEF are the
+  same, so the chip's floorplan and routing to the block stay as they are.
+- The GDS, netlist and SPEF of ``make rev2_views``, with the sha256 of each in
+  run 009.
+
+What changes for the driver:
+
+- ``ID`` [15:8] reads 2 (``ID`` reads 0x47430240 with 64 lags). Software tells
+  the revisions apart by that field.
+- An accepted commit clears ``STATUS.COMMIT_ERROR``. After each write to
+  ``COMMIT`` the driver reads ``STATUS``: ``COMMIT_ERROR`` at 1 says that a
+  commit was refused since the last accepted one, with no clearing write in
+  between. A driver written for revision 1 that clears the flag by a write of 1
+  to bit 1 still works. One that counts refusals over several accepted
+  commits from the sticky flag does not: it must read the flag after each
+  commit. :doc:`interface` (sections Commit and Revisions) gives the outcome of
+  each case.
 
 Scan
 ----
@@ -363,6 +392,14 @@ Known weaknesses
   estimates, and they stand in the GDS as empty cells to be replaced at the
   chip.
 - The mode switch simulation runs without cell delays, so it shows logical
-  pulses only.
+  pulses only. A run with delays from the extracted layout was started and is
+  not finished.
+- The reset sweep now checks the commit handshake at every edge and draws the
+  netlist's start state per case; its netlist runs with these checks have not
+  been seen to finish, so only the RTL runs and the earlier netlist runs stand.
+- Revision 2's new nets run round the south end of ``u_bank_yw`` along the
+  core edge, some 70 um each, since the register port's flops stand west of
+  that macro and the spares east of it. Their paths keep over 8.4 ns of setup
+  slack on ``clk_cfg``.
 - The models leave out exceptions that end on inner pins, and the chip must
   apply the block's global derates to them (see Model check).
