@@ -75,9 +75,9 @@ stage, timing models for each mode and corner.
 **Open, and estimates:** the register-file macros have a typical timing view only
 and no layout, so paths through them and their power are estimates and they stand in
 the GDS as empty cells; ASAP7's LVS traces metal to pins and extracts no devices; the
-mode switch simulation runs without cell delays; the floorplan check reads placed
-databases only, and its routing layer test stops on a routed one; the pending list is
-empty.
+mode switch simulation runs without cell delays; the pending list is empty. The
+floorplan check, which read placed databases only, now reads routed ones too (`make
+check_floorplan_routed`, part of `make signoff`).
 
 **RTL freeze** is declared at commit 3df07c6, the last RTL change, with the outline
 frozen at a die of 313.416 x 53.190 um (16,671 um2) and a core of 312.336 x 52.110 um.
@@ -112,3 +112,42 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip
 - [doc/pin_order.rst](doc/pin_order.rst): pin order of both neighbors, generated from the final DEF
 - [runs/](runs/): run table (`runs.csv`) and records
+
+## Release 1.1 (revision 2)
+
+Revision 2 changes two registers in metal only, on release 1.0's spare cells:
+`ID` [15:8] reads 2, and an accepted commit clears `STATUS.COMMIT_ERROR`
+([doc/interface.rst](doc/interface.rst), sections Commit and Revisions).
+[eco/rev2.patch](eco/rev2.patch) changes a copy of the RTL, model and bench under
+`build/rev2/src`; release 1.0's sources stay as they are. `make rev2_signoff` runs
+the ECO stage [eco/metal_eco.tcl](eco/metal_eco.tcl) on release 1.0's final
+database, the views, the own checks on the ECO and the sign-off of
+[signoff/corr_slice_rev2.toml](signoff/corr_slice_rev2.toml), whose `[frozen]` table
+holds the base layers, placement, pins, outline, ports, clock tree and M6 to M9.
+
+Figures come from run 009 ([runs/009-revision-2-eco.rst](runs/009-revision-2-eco.rst)),
+on commit 96b54ed in the working build, not a clean clone: SIGNOFF PASS on the
+revision 2 configuration (31 checks, frozen 15 of 15), five spare gates of the
+center cluster, 15 nets rerouted on M1 to M5, 0 router violations, no cell added,
+removed, moved or resized, the LEF byte for byte release 1.0's, and the changed
+paths with at least 8.4 ns of setup and 94 ps of hold slack on `clk_cfg`. Every
+other figure of the Targets table is unchanged. The close-up of the change:
+
+![Revision 2 ECO: spares used (orange), cells on the rerouted nets (blue), wires by layer](doc/images/eco_rev2.png)
+
+**Closed in this release:** the floorplan check reads routed layouts (release 1.0's
+final and the ECO's); the reset sweep checks the commit handshake at every edge, and
+the plant of a commit request cleared one edge late now fails it (fault
+`request_cleared_late_sweep`); the hand-off views carry sha256 sums (`make
+handoff_sums`).
+
+**Open:** release 1.1 is not released. The run from one clean clone (`make
+signoff`, then `make rev2_signoff`, then `signoff run signoff/corr_slice_rev2.toml
+--release`) was not made, so no commit is named as release 1.1 and release 1.0's
+checksums in run 009 come from the working build. The mode switch simulation with
+delays from the extracted layout is not finished. The reset sweep's netlist runs with
+a start state drawn per case have not been seen to finish (one shard ran over 11
+minutes); the netlist figures above are from the sweep before that change. The mutant
+draw put no mutant on the new clear term, which the fault `commit_clear_lost` and
+hand-made faults show the bench catching.
+
