@@ -452,5 +452,27 @@ $(RUN_DIR)/pin_plan.txt: $(RUN_DIR)/2_3_pins.odb ;
 doc/pin_order.rst: $(RUN_DIR)/final.def $(RUN_DIR)/pin_plan.txt scripts/pin_order.py
 	python3 scripts/pin_order.py $< $@ --plan $(RUN_DIR)/pin_plan.txt
 
+# MODE SWITCH WITH DELAYS
+# The mode switch on the routed netlist, with cell and wire delays of its own layout at SS
+# and FF. SDF_NETLIST and SDF_DB may name another layout, such as a metal ECO's, with
+# SDF_DIR for its results.
+SDF_NETLIST ?= $(RUN_DIR)/final.v
+SDF_DB ?= $(RUN_DIR)/6_final.odb
+SDF_DIR ?= $(RUN_DIR)/switch_sdf
+SDF_CORNERS ?= ss ff
+
+# Each corner's delays are written in a session of its own.
+$(SDF_DIR)/$(DESIGN)_%.sdf: $(SDF_DB) scripts/write_sdf.tcl $(CORNER_SETTINGS)
+	@mkdir -p $(@D)
+	SDF_CORNER=$* IN_DB=$(SDF_DB) OUT_SDF=$@ $(PNR) scripts/write_sdf.tcl > $(SDF_DIR)/sdf_$*.log 2>&1 \
+	  || { tail -20 $(SDF_DIR)/sdf_$*.log; rm -f $@; exit 1; }
+	@grep '^sdf:' $(SDF_DIR)/sdf_$*.log
+
+$(SDF_DIR)/leaves.svh: $(SDF_DB) scripts/clock_leaves.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(SDF_DB) OUT_LEAVES=$@ $(PNR) scripts/clock_leaves.tcl > $(SDF_DIR)/leaves.log 2>&1 \
+	  || { tail -20 $(SDF_DIR)/leaves.log; rm -f $@; exit 1; }
+	@grep '^leaf' $(SDF_DIR)/leaves.log
+
 # REVISION 2
 include eco/eco.mk
