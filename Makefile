@@ -317,7 +317,7 @@ check-tools:
 # SIGN-OFF
 # Rebuilds the layout and the views from the sources, runs the project's own scripts and
 # the whole sign-off. Every script runs even when one fails, and any failure fails the target.
-OWN_CHECKS = clock_figures vt_share check_floorplan check_floorplan_routed worst_paths compare_models sims latency reset_sweep
+OWN_CHECKS = clock_figures vt_share check_floorplan check_floorplan_routed worst_paths compare_models sims latency reset_sweep switch_sdf
 signoff: gds
 	$(MAKE) views handoff_sums
 	@status=0; for target in $(OWN_CHECKS); do \
@@ -473,6 +473,8 @@ $(SDF_DIR)/leaves.svh: $(SDF_DB) scripts/clock_leaves.tcl flow/settings.tcl
 	IN_DB=$(SDF_DB) OUT_LEAVES=$@ $(PNR) scripts/clock_leaves.tcl > $(SDF_DIR)/leaves.log 2>&1 \
 	  || { tail -20 $(SDF_DIR)/leaves.log; rm -f $@; exit 1; }
 	@grep '^leaf' $(SDF_DIR)/leaves.log
+
+include tools/switch_sdf.mk
 
 # REVISION 2
 include eco/eco.mk
