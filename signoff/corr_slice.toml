@@ -34,6 +34,14 @@ patch = "tests/faults/switch_overlap.patch"
 command = "make switch_sims SWITCH_TARGETS=switch_sim_rtl"
 says = "SWITCH FAIL"
 
+# The overlap planted in a copy of the routed netlist, which runs with the clean layout's delays
+[[fault]]
+name = "switch_overlap_delays"
+build = "python3 tests/faults/switch_overlap_netlist.py build/corr_slice/final.v build/corr_slice/switch_overlap/final.v"
+command = "make switch_sdf SDF_NETLIST=build/corr_slice/switch_overlap/final.v SDF_DB=build/corr_slice/6_final.odb SDF_DIR=build/corr_slice/switch_overlap THREADS=4"
+says = "SWITCH SDF FAIL"
+needs = ["build/corr_slice/6_final.odb", "build/corr_slice/final.v"]
+
 [[fault]]
 patch = "tests/faults/request_sync_clear.patch"
 command = "make reset_sim_rtl"
