@@ -392,8 +392,11 @@ Known weaknesses
   estimates, and they stand in the GDS as empty cells to be replaced at the
   chip.
 - The mode switch simulation runs without cell delays, so it shows logical
-  pulses only. A run with delays from the extracted layout was started and is
-  not finished.
+  pulses only. ``make switch_sdf`` runs it with SS and FF delays from the
+  extracted layout: the shortest ``clk_core`` phases are those of steady
+  ``clk_a``, 498.2 ps at the mux output and 495.4 ps to 496.8 ps at the four
+  quadrant leaves, so the tree's duty-cycle distortion alone misses the 500 ps
+  rule by up to 4.6 ps; the handover adds no shorter phase.
 - The reset sweep now checks the commit handshake at every edge and draws the
   netlist's start state per case; its netlist runs with these checks have not
   been seen to finish, so only the RTL runs and the earlier netlist runs stand.

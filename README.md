@@ -145,7 +145,12 @@ handoff_sums`).
 signoff`, then `make rev2_signoff`, then `signoff run signoff/corr_slice_rev2.toml
 --release`) was not made, so no commit is named as release 1.1 and release 1.0's
 checksums in run 009 come from the working build. The mode switch simulation with
-delays from the extracted layout is not finished. The reset sweep's netlist runs with
+delays from the extracted layout (`make switch_sdf`, SS and FF, both directions, eight
+`clk_b` phases) passes on release 1.0's layout and fails with the enables' overlap
+planted, but it judges each pin against its own steady `clk_a` phase: delays alone give
+498.2 ps at the mux output and down to 495.4 ps at a leaf, so the specification's
+literal 500 ps rule is a listed miss in `signoff/pending`. It was not run on the ECO's
+layout. The reset sweep's netlist runs with
 a start state drawn per case have not been seen to finish (one shard ran over 11
 minutes); the netlist figures above are from the sweep before that change. The mutant
 draw put no mutant on the new clear term, which the fault `commit_clear_lost` and
