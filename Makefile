@@ -205,10 +205,15 @@ CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 gds: $(RUN_DIR)/final.gds
 
-$(RUN_DIR)/final.gds: $(RUN_DIR)/final.def scripts/merge_gds.py
+# $(1) log file
+define merge_gds
 	$(MERGE_GDS) --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(CELL_GDS) \
-	  --empty 'fakeregfile_*' --out $@ > $(RUN_DIR)/final_gds.log 2>&1 || { tail -20 $(RUN_DIR)/final_gds.log; exit 1; }
-	@tail -3 $(RUN_DIR)/final_gds.log
+	  --empty 'fakeregfile_*' --out $@ > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+	@tail -3 $(1)
+endef
+
+$(RUN_DIR)/final.gds: $(RUN_DIR)/final.def scripts/merge_gds.py
+	$(call merge_gds,$(RUN_DIR)/final_gds.log)
 
 # CHECKS
 # The CI flow stops after global placement and the scan stitch, and fails on any CI condition.

@@ -37,8 +37,7 @@ rev2_eco: $(REV2_RUN)/eco.odb
 
 $(REV2_RUN)/eco.sha256: $(REV2_START_DB) FORCE
 	@mkdir -p $(REV2_RUN)
-	@sha256sum $(REV2_ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	$(call stamp,$(REV2_ECO_INPUTS))
 
 $(REV2_RUN)/eco.odb: $(REV2_RUN)/eco.sha256
 	@echo "$(notdir $@) <- eco/metal_eco.tcl"
@@ -52,9 +51,7 @@ $(REV2_RUN)/eco.def $(REV2_RUN)/eco.v: $(REV2_RUN)/eco.odb ;
 rev2_gds: $(REV2_RUN)/eco.gds
 
 $(REV2_RUN)/eco.gds: $(REV2_RUN)/eco.def scripts/merge_gds.py
-	$(MERGE_GDS) --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(CELL_GDS) \
-	  --empty 'fakeregfile_*' --out $@ > $(REV2_RUN)/eco_gds.log 2>&1 || { tail -20 $(REV2_RUN)/eco_gds.log; exit 1; }
-	@tail -3 $(REV2_RUN)/eco_gds.log
+	$(call merge_gds,$(REV2_RUN)/eco_gds.log)
 
 # CHANGED PATHS
 # Each layout, mode and corner is timed in a session of its own; make -j runs them side by
