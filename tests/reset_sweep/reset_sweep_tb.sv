@@ -715,12 +715,19 @@ module reset_sweep_tb;
   endtask
 
   // NETLIST START STATE
-  // Before each case every flip-flop of the netlist takes a random bit, forced onto its
-  // data net over one edge of clk_scan, and the register-file macros take random words.
-  // Test mode routes clk_scan to both domains and scan_en opens the clock gates. The
-  // latches are not drawn; they follow their inputs within a cycle.
+  // Before each case every flip-flop of the netlist takes a random bit, and the
+  // register-file macros take random words. Test mode routes clk_scan to both domains and
+  // scan_en opens the clock gates: the scan flip-flops take their bits through their
+  // chains, and the others from their data nets, forced while the chains shift, with the
+  // clock mux's gates of clk_a and clk_b held off. The latches are not drawn; they follow
+  // their inputs within a cycle.
   int start_draws = 0;
   int draw_seed = 1;  // a stream of its own, so that the clock phases stay those of --seed
+  // A new start state before every draw_every-th case, the reference first; the cases
+  // between start from the state that the case before left. Loading the chains takes
+  // about 25 s of simulation time a draw on the netlist, against about 1 s a case.
+  int draw_every = 1;
+  int cases_started = 0;
 
 `ifdef NETLIST
   `include "start_state.svh"
@@ -735,15 +742,19 @@ module reset_sweep_tb;
     scan_en = 1;
     hold_start_bits();
 
-    // The second edge and the wait let every flip-flop whose drawn reset is off take its bit,
-    // including those on clk_a and clk_b.
-    repeat (2) begin
+    // The shift edges and the wait also let every other flip-flop whose drawn reset is off
+    // take its bit, including those on clk_a and clk_b.
+    for (int cycle = 0; cycle < LOAD_CYCLES; cycle++) begin
+      for (int chain = 0; chain < LOAD_CHAINS; chain++)
+        scan_in[chain] = LOAD_INDEX[chain][cycle] < 0 ? 1'b0
+                       : start_bits[LOAD_INDEX[chain][cycle]] ^ LOAD_INVERT[chain][cycle];
       #0.5 clk_scan = 1;
       #0.5 clk_scan = 0;
     end
     #2.0;
     missed = missed_start_bits();
     release_start_bits();
+    scan_in = 0;
     scan_en = 0;
     mode_test = 0;
     scan_loading = 0;
@@ -809,8 +820,10 @@ module reset_sweep_tb;
     start_draws++;
 `endif
 `ifdef NETLIST
-    draw_start_state();
+    if (cases_started % draw_every == 0)
+      draw_start_state();
 `endif
+    cases_started++;
     repeat (2) @(negedge clk_cfg);
     power_on();
 
@@ -1005,6 +1018,9 @@ module reset_sweep_tb;
     void'($value$plusargs("transfer=%s", transfer_only));
     void'($value$plusargs("reset=%s", kind_only));
     void'($value$plusargs("draw_seed=%d", draw_seed));
+    void'($value$plusargs("draw_every=%d", draw_every));
+    if (draw_every < 1)
+      fail($sformatf("draw_every is %0d; it counts cases from 1", draw_every));
     cases_by_transfer[TRANSFER_COMMIT] = 0;
     cases_by_transfer[TRANSFER_SNAPSHOT] = 0;
     #1;
@@ -1012,8 +1028,8 @@ module reset_sweep_tb;
                    phase_b, phase_cfg));
     note($sformatf("start state: reg_rdata %h, reg_ack %b, lag_valid %b", reg_rdata, reg_ack, lag_valid));
 `ifdef NETLIST
-    note($sformatf("start states: %0d flip-flops and 7 macros drawn before each case, %0d latches left",
-                   START_FLOPS, START_OTHERS));
+    note($sformatf("start states: %0d flip-flops and 7 macros drawn before every %0d cases, %0d latches left",
+                   START_FLOPS, draw_every, START_OTHERS));
 `endif
 
     // The reference commit measures the window that the commit sweep covers.

@@ -1,21 +1,38 @@
 #!/usr/bin/env python3
 """Write the reset sweep's start-state tasks for a netlist.
 
-The tasks force the internal data net of every flip-flop in the netlist to a bit of
-start_bits, release them again, and count the flip-flops that did not take their bit.
-A flip-flop is an instance of a cell model that holds a sequential table fed by the
-net int_fwire_d.
+Every flip-flop of the netlist gets a bit of start_bits. The scan flip-flops take theirs
+through their chains: the script traces each chain from its scan_in port through the
+SI pins, and writes, for each chain and shift cycle, which bit enters and whether the
+stages on its way invert it. The other flip-flops take theirs from their data nets, which
+the tasks force in the netlist's top module to the complement of the bit (they give QN).
+While the bits load, the outputs of the cells named by --hold (the clock mux's gates of
+clk_a and clk_b) are held at the given level, so that only clk_scan clocks clk_core
+whatever the drawn enables are. A function counts the flip-flops whose QN does not read
+their bit afterwards.
+
+Forcing a net inside the cell models, or the scan input nets of all flip-flops, slowed
+the whole simulation about tenfold, so the chains shift the bits in.
 """
 import argparse
 import re
 import sys
 
 MODULE = re.compile(r"^\s*module\s+(\w+)\s*\(", re.M)
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[\w\[\]]+)\s*\)")
+SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
+# Cells that may stand between one scan stage and the next: the data input they pass on,
+# and whether they invert. A lockup latch passes its input and adds no stage on one clock.
+PASS_CELLS = [(re.compile(r"^BUFx"), "A", 0), (re.compile(r"^HB\d"), "A", 0), (re.compile(r"^INVx"), "A", 1),
+              (re.compile(r"^DLLx"), "D", 0)]
+FLAVOR = re.compile(r"_ASAP7_75t_(L|SL)$")
 
 
 def flop_cells(paths):
-    cells = {}  # flip-flop cell and its asynchronous pins
+    """Flip-flop cells of the models (those with a sequential table fed by int_fwire_d),
+    their asynchronous pins, and the other sequential cells."""
+    cells = {}
     others = set()
     for path in paths:
         with open(path) as handle:
@@ -31,57 +48,186 @@ def flop_cells(paths):
     return cells, others
 
 
-def flop_instances(netlist, cells, others):
-    with open(netlist) as handle:
+def reference(name):
+    """A hierarchical name below dut, with the space that ends an escaped name."""
+    return f"dut.{name} " if name.startswith("\\") else f"dut.{name}"
+
+
+def read_netlist(path):
+    with open(path) as handle:
         text = handle.read()
     instances = []
-    left = 0
     for match in INSTANCE.finditer(text):
-        cell = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", match.group(1))
-        if cell in cells:
-            name = match.group(2).strip()
-            instances.append((name + " " if name.startswith("\\") else name, cells[cell]))
-        elif cell in others:
-            left += 1
-    return instances, left
+        if match.group(1) in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        instances.append((FLAVOR.sub("_ASAP7_75t_R", match.group(1)), match.group(2).strip(), pins))
+    return instances
+
+
+def pass_cell(cell):
+    for pattern, pin, invert in PASS_CELLS:
+        if pattern.match(cell):
+            return pin, invert
+    return None
+
+
+def trace_chains(instances, scan_flops):
+    """Each chain from its scan_in bit: the flip-flops in shift order and the parity from
+    the scan_in bit to each one's QN."""
+    drivers = {}
+    for cell, name, pins in instances:
+        for pin in ("QN", "Y", "Q"):
+            if pin in pins:
+                drivers[pins[pin]] = (cell, name, pins)
+    next_of = {}  # previous stage (flip-flop name or scan_in bit) -> (flip-flop, inversions between)
+    for cell, name, pins in instances:
+        if name not in scan_flops:
+            continue
+        net = pins.get("SI")
+        if net is None:
+            sys.exit(f"start_state.py: scan flip-flop {name} has no SI connection")
+        inversions = 0
+        for _ in range(64):
+            match = SCAN_IN.match(net)
+            if match:
+                previous = int(match.group(1))
+                break
+            if net not in drivers:
+                sys.exit(f"start_state.py: nothing drives {net} on the chain into {name}")
+            driver_cell, driver, driver_pins = drivers[net]
+            if driver in scan_flops:
+                previous = driver
+                break
+            passing = pass_cell(driver_cell)
+            if passing is None:
+                sys.exit(f"start_state.py: {driver_cell} {driver} stands on the chain into {name}")
+            net = driver_pins[passing[0]]
+            inversions += passing[1]
+        else:
+            sys.exit(f"start_state.py: the chain into {name} passes more than 64 cells")
+        if previous in next_of:
+            sys.exit(f"start_state.py: {previous} feeds two scan inputs")
+        next_of[previous] = (name, inversions)
+
+    chains = {}
+    seen = set()
+    for head in sorted(key for key in next_of if isinstance(key, int)):
+        chain = []
+        stage = head
+        parity = 0  # of the bit at the stage's output, against the scan_in bit
+        while stage in next_of:
+            flop, inversions = next_of[stage]
+            if flop in seen:
+                sys.exit(f"start_state.py: {flop} sits on two chains")
+            seen.add(flop)
+            parity ^= inversions
+            parity ^= 1  # the flip-flop keeps its SI bit and gives QN
+            chain.append((flop, parity))
+            stage = flop
+        chains[head] = chain
+    left = set(scan_flops) - seen
+    if left:
+        sys.exit(f"start_state.py: {len(left)} scan flip-flops on no chain from scan_in, such as {sorted(left)[0]}")
+    return chains
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="cell model files")
+    parser.add_argument("--hold", nargs="*", default=[], metavar="CELL:LEVEL",
+                        help="cell whose output net is held at LEVEL while the bits are loaded")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     cells, others = flop_cells(arguments.cells)
     if not cells:
         sys.exit("start_state.py: no flip-flop models in " + " ".join(arguments.cells))
-    instances, left = flop_instances(arguments.netlist, cells, others)
-    if not instances:
+    instances = read_netlist(arguments.netlist)
+    flops = [(cell, name, pins) for cell, name, pins in instances if cell in cells]
+    if not flops:
         sys.exit(f"start_state.py: no flip-flops in {arguments.netlist}")
+    left = sum(1 for cell, _, _ in instances if cell in others)
+    index_of = {name: index for index, (_, name, _) in enumerate(flops)}
+    scan_flops = {name for cell, name, pins in flops if "SI" in pins}
+    # Output nets held while the bits load
+    held = []
+    by_name = {name.lstrip("\\"): pins for _, name, pins in instances}
+    for item in arguments.hold:
+        cell, _, level = item.rpartition(":")
+        if cell not in by_name or level not in ("0", "1"):
+            sys.exit(f"start_state.py: --hold {item}: no such cell in the netlist, or a level other than 0 or 1")
+        outputs = [by_name[cell][pin] for pin in ("Y", "QN", "Q") if pin in by_name[cell]]
+        if len(outputs) != 1:
+            sys.exit(f"start_state.py: --hold {item}: the cell has {len(outputs)} outputs")
+        held.append((outputs[0], level))
+
+    chains = trace_chains(instances, scan_flops)
+    cycles = max(len(chain) for chain in chains.values())
+    width = max(chains) + 1
+
+    # Other flip-flops, by the data net that each reads. Those that share one take the same bit.
+    data_nets = {}
+    for cell, name, pins in flops:
+        if name not in scan_flops:
+            data_nets.setdefault(pins["D"], []).append(name)
 
     lines = [
         f"// Generated by tests/reset_sweep/start_state.py from {arguments.netlist}",
-        f"localparam int START_FLOPS = {len(instances)};",
+        f"localparam int START_FLOPS = {len(flops)};",
+        f"localparam int START_SCAN_FLOPS = {len(scan_flops)};",
         f"localparam int START_OTHERS = {left};  // latches and other sequential cells, not drawn",
+        f"localparam int LOAD_CHAINS = {width};",
+        f"localparam int LOAD_CYCLES = {cycles};  // the longest chain",
         "bit [START_FLOPS-1:0] start_bits;",
         "",
-        "task automatic hold_start_bits();",
+        "// The bit that enters each chain at each shift cycle: the index of the flip-flop that",
+        "// ends up holding it (-1: none), and whether the stages on the way invert it.",
     ]
-    lines += [f"  force dut.{name}.int_fwire_d = start_bits[{index}];" for index, (name, _) in enumerate(instances)]
+    rows = []
+    inverts = []
+    for head in range(width):
+        chain = chains.get(head, [])
+        row = []
+        invert = 0
+        for cycle in range(cycles):
+            position = cycles - cycle  # 1 is the stage next to scan_in
+            if position <= len(chain):
+                flop, parity = chain[position - 1]
+                row.append(index_of[flop])
+                invert |= parity << cycle
+            else:
+                row.append(-1)
+        rows.append("'{" + ", ".join(str(value) for value in row) + "}")
+        inverts.append(f"{cycles}'h{invert:x}")
+    lines.append("localparam int LOAD_INDEX [LOAD_CHAINS][LOAD_CYCLES] = '{\n  " + ",\n  ".join(rows) + "};")
+    lines.append("localparam bit [LOAD_CYCLES-1:0] LOAD_INVERT [LOAD_CHAINS] = '{" + ", ".join(inverts) + "};")
+    lines += ["", "task automatic hold_start_bits();"]
+    lines += [f"  force {reference(net)} = 1'b{level};" for net, level in held]
+    for net, names in data_nets.items():
+        lines.append(f"  force {reference(net)} = !start_bits[{index_of[names[0]]}];")
     lines += ["endtask", "", "task automatic release_start_bits();"]
-    lines += [f"  release dut.{name}.int_fwire_d;" for name, _ in instances]
+    lines += [f"  release {reference(net)};" for net in data_nets]
+    lines += [f"  release {reference(net)};" for net, _ in held]
     lines += ["endtask", ""]
 
-    # A flip-flop whose asynchronous set or reset acts after the edge has not missed its bit.
+    # One whose asynchronous set or reset acts after the last edge has not missed its bit.
+    # Where a forced net is the flip-flop's own output (a synchronizer stage feeding the next),
+    # the sequential table's output inside the cell is read instead.
+    forced = set(data_nets) | {net for net, _ in held}
     lines += ["function automatic int missed_start_bits();", "  int missed = 0;"]
-    for index, (name, pins) in enumerate(instances):
-        quiet = "".join(f"dut.{name}.{pin} === 1'b1 && " for pin in pins)
-        lines.append(f"  missed += {quiet}dut.{name}.QN !== start_bits[{index}];")
+    for cell, name, pins in flops:
+        drawn = index_of[name] if name in scan_flops else index_of[data_nets[pins["D"]][0]]
+        quiet = "".join(f"{reference(name)}.{pin} === 1'b1 && " for pin in cells[cell])
+        output = "int_fwire_IQN" if pins.get("QN") in forced else "QN"
+        lines.append(f"  missed += {quiet}{reference(name)}.{output} !== start_bits[{drawn}];")
     lines += ["  return missed;", "endfunction", ""]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"start_state.py: {len(instances)} flip-flops drawn and {left} other sequential cells left in {arguments.netlist}")
+    print(f"start_state.py: {len(flops)} flip-flops drawn ({len(scan_flops)} on {len(chains)} chains of up to "
+          f"{cycles}, {len(flops) - len(scan_flops)} by {len(data_nets)} data nets), {len(held)} nets held, "
+          f"{left} other sequential cells left in {arguments.netlist}")
 
 
 if __name__ == "__main__":
