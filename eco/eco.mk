@@ -104,9 +104,10 @@ rev2_views_commit: rev2_views
 REV2_CHECK_ARGS = BUILD_DIR=$(REV2_BUILD) RTL_SOURCES="$(REV2_RTL)" RTL_INCLUDE_DIRS=$(REV2_SRC)/rtl \
   EQUIV_DB=$(REV2_RUN)/eco.odb EQUIV_CHAINS=$(RUN_DIR)/scan_chains.txt EQUIV_STAGES=$(REV2_RUN)/1_stages \
   SIM_NETLIST=$(REV2_RUN)/eco.v CLOCK_DB=$(REV2_RUN)/eco.odb VT_DB=$(REV2_RUN)/eco.odb \
-  ROUTED_CHECK_DB=$(REV2_RUN)/eco.odb PATHS_DB=$(REV2_RUN)/eco.odb
+  ROUTED_CHECK_DB=$(REV2_RUN)/eco.odb PATHS_DB=$(REV2_RUN)/eco.odb \
+  SDF_NETLIST=$(REV2_RUN)/eco.v SDF_DB=$(REV2_RUN)/eco.odb SDF_DIR=$(REV2_RUN)/switch_sdf
 REV2_OWN_CHECKS = rev2_paths clock_figures vt_share check_floorplan_routed worst_paths equiv scan_shift \
-  reset_sim_netlist reset_sweep_netlist compare_models
+  reset_sim_netlist reset_sweep_netlist compare_models switch_sdf
 
 .PHONY: rev2_checks rev2_signoff
 rev2_checks: rev2_synth $(REV2_RUN)/eco.odb
