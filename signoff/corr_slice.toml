@@ -34,11 +34,13 @@ patch = "tests/faults/switch_overlap.patch"
 command = "make switch_sims SWITCH_TARGETS=switch_sim_rtl"
 says = "SWITCH FAIL"
 
-# The overlap planted in a copy of the routed netlist, which runs with the clean layout's delays
+# The overlap planted in the routed netlist of sign-off's copy of the build, which runs with
+# the clean layout's delays. The command runs on the clean netlist first, so the plant
+# rewrites the netlist in place.
 [[fault]]
 name = "switch_overlap_delays"
-build = "python3 tests/faults/switch_overlap_netlist.py build/corr_slice/final.v build/corr_slice/switch_overlap/final.v"
-command = "make switch_sdf SDF_NETLIST=build/corr_slice/switch_overlap/final.v SDF_DB=build/corr_slice/6_final.odb SDF_DIR=build/corr_slice/switch_overlap THREADS=4"
+build = "python3 tests/faults/switch_overlap_netlist.py build/corr_slice/final.v build/corr_slice/final.v"
+command = "make switch_sdf SDF_NETLIST=build/corr_slice/final.v SDF_DB=build/corr_slice/6_final.odb SDF_DIR=build/corr_slice/switch_fault THREADS=4"
 says = "SWITCH SDF FAIL"
 needs = ["build/corr_slice/6_final.odb", "build/corr_slice/final.v"]
 
