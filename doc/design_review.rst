@@ -278,7 +278,8 @@ fixed and rebuilt into the layout of run 006.
        ``clk_core`` and ``clk_cfg`` cycle of a commit and a snapshot
        transfer from a random start state. No case failed, so the RTL is
        unchanged.
-     - ``make reset_sweep`` (690 and 414 cases on the RTL, 690 on the netlist)
+     - ``make reset_sweep`` (690 and 414 cases on the RTL, 690 on the netlist
+       from 90 drawn start states)
    * - V5
      - The switch simulation ran at one ``clk_b`` phase. A planted fault that
        lets both clock enables overlap passed it at that phase and failed at
@@ -287,7 +288,11 @@ fixed and rebuilt into the layout of run 006.
      - The switch simulation runs at eight phases.
      - fault ``switch_overlap.patch``, caught at three of eight phases
 
-Two weaknesses stay open. The reset sweep does not catch a commit request that
-clears one ``clk_cfg`` edge late, which the four-state reset simulation does.
-The switch simulation catches overlapping enables only at the phases where they
-make a short pulse.
+One weakness stays open: the switch simulation catches overlapping enables only
+at the phases where they make a short pulse. A second, that the reset sweep did
+not catch a commit request cleared one ``clk_cfg`` edge late, was closed in
+release 1.1: the sweep now checks the handshake at every edge, and the fault
+``request_cleared_late_sweep`` plants that request in every sign-off run. On the
+netlist the sweep loads a new random start state into every flip-flop before
+every eighth case (90 start states over the 690 cases), not before each case,
+since a load costs about 25 s of simulation against about 1 s a case.

@@ -10,17 +10,19 @@ and SHIFT (`clk_scan`).
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
-The picture is the routed layout of run 007, drawn by `flow/picture.tcl` from the
+The picture is the routed layout of run 007 (rebuilt byte for byte in run 010), drawn by `flow/picture.tcl` from the
 final DEF and scaled by `make doc/images/layout.png`. The three history macros sit at
 the north center, the four bank macros at the inner ends of their lag quadrants, and
 the power grid's M8 and M9 straps run over the whole block.
 
 ## Targets
 
-Figures come from run 007: `make signoff` from a clean clone of commit 963a48c, with
-`build/` a link to an empty folder, which rebuilt the layout to GDS, ran the
-project's own scripts and the whole sign-off (recorded in `runs/signoff.csv`).
-Rows that name an own script took its figure from the same build.
+Figures come from run 010: `make signoff` from a clean clone of commit 072297e, with
+`build/` a link to an empty folder, which rebuilt the layout to GDS (the same final DEF
+as runs 006 and 007), ran the project's own scripts and the whole sign-off; that
+sign-off failed on one fault entry of its own configuration, mended in commit dc4e170,
+after which the whole sign-off was run again on the same build (SIGNOFF PASS, 31 checks). Rows
+that name an own script took their figure from the same build.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -43,10 +45,11 @@ Rows that name an own script took its figure from the same build.
 | Bench on RTL and both netlists | every run | 12 of 12 on each | sign-off `bench`, `gatesim` | met |
 | Coverage | 90% lines and branches | 100% / 99.1% | sign-off | met |
 | Mutants | 85% / 70% | 90% / 90% | sign-off | met |
-| Own checks fail on a planted fault | every check | 8 of 8 faults caught | sign-off `faults` | met |
+| Own checks fail on a planted fault | every check | 11 of 11 faults caught (run 010, second sign-off) | sign-off `faults` | met |
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 500 ps, model match | shortest phase 500 ps, frames match | `make sims` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make sims` | met |
-| Reset sweep over the commit and snapshot transfers | every case as specified | 690 and 414 cases on the RTL (`clk_a`, `clk_b`), 690 on the final netlist | `make reset_sweep` | met |
+| Mode switch with SS and FF delays of the extracted layout, 8 `clk_b` phases | no pulse < 500 ps | no pulse shorter than steady `clk_a`'s; steady `clk_a` itself gives 498.2 ps at the mux output and 495.4 ps at a leaf | `make switch_sdf` | missed (`signoff/pending`) |
+| Reset sweep over the commit and snapshot transfers | every case as specified | 690 and 414 cases on the RTL (`clk_a`, `clk_b`), 690 on the final netlist from 90 start states loaded into every flip-flop | `make reset_sweep` | met |
 | Timing models against flat timing | within 5 ps or 2% | within 0.5 ps | `make compare_models` | met |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make latency` | met |
 | Sample port to lag port | reported | 56 `clk_core` cycles at each ratio | `make latency` | -- |
@@ -75,7 +78,7 @@ stage, timing models for each mode and corner.
 **Open, and estimates:** the register-file macros have a typical timing view only
 and no layout, so paths through them and their power are estimates and they stand in
 the GDS as empty cells; ASAP7's LVS traces metal to pins and extracts no devices; the
-mode switch simulation runs without cell delays; the pending list is empty. The
+mode switch simulation runs without cell delays; the pending list was empty. The
 floorplan check, which read placed databases only, now reads routed ones too (`make
 check_floorplan_routed`, part of `make signoff`).
 
@@ -98,7 +101,9 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make compare_models` | reads the models back and compares their port arcs with the block's flat timing |
 | `make views_commit` | copies the LEF and each mode's SS and FF models into `views/` |
 | `make signoff` | rebuilds everything to GDS and the views, runs the project's own scripts and the whole sign-off |
-| `make clock_figures vt_share check_floorplan scan_shift sims latency reset_sweep` | the project's own checks |
+| `make clock_figures vt_share check_floorplan scan_shift sims latency reset_sweep switch_sdf` | the project's own checks |
+| `make handoff_sums` | sha256 of every hand-off view and the final DEF, in the views folder |
+| `make rev2_signoff` | revision 2: the metal ECO on release 1.0's final database, its views, its own checks and the sign-off of `signoff/corr_slice_rev2.toml` |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 | `make ir_estimate IR_POWER=...` | static drop of the grid, split by layer, at the instance powers of a sign-off run |
 
@@ -125,34 +130,47 @@ database, the views, the own checks on the ECO and the sign-off of
 [signoff/corr_slice_rev2.toml](signoff/corr_slice_rev2.toml), whose `[frozen]` table
 holds the base layers, placement, pins, outline, ports, clock tree and M6 to M9.
 
-Figures come from run 009 ([runs/009-revision-2-eco.rst](runs/009-revision-2-eco.rst)),
-on commit 96b54ed in the working build, not a clean clone: SIGNOFF PASS on the
-revision 2 configuration (31 checks, frozen 15 of 15), five spare gates of the
-center cluster, 15 nets rerouted on M1 to M5, 0 router violations, no cell added,
-removed, moved or resized, the LEF byte for byte release 1.0's, and the changed
-paths with at least 8.4 ns of setup and 94 ps of hold slack on `clk_cfg`. Every
-other figure of the Targets table is unchanged. The close-up of the change:
+Release 1.1 is commit dc4e170. Its figures come from runs 010 and 011
+([runs/010-clean-clone-release-1-0.rst](runs/010-clean-clone-release-1-0.rst),
+[runs/011-clean-clone-release-1-1.rst](runs/011-clean-clone-release-1-1.rst)), made in
+one clean clone with `build/` a link to an empty folder: `make signoff` rebuilt
+release 1.0 (its sign-off failed on one of its own fault entries, mended in dc4e170,
+and the whole sign-off then gave SIGNOFF PASS, 31 checks), then `make rev2_signoff`
+gave SIGNOFF PASS on the revision 2 configuration (32 checks, frozen 15 of 15), and
+`signoff run signoff/corr_slice_rev2.toml --release` gave SIGNOFF PASS with the
+release bars (32 checks). The ECO uses five
+spare gates of the center cluster, reroutes 15 nets on M1 to M5 with 0 router
+violations, adds, removes, moves or resizes no cell, and leaves the LEF byte for byte
+release 1.0's; the changed paths keep at least 8.4 ns of setup and 94 ps of hold slack
+on `clk_cfg`. Every other figure of the Targets table is unchanged. The ECO's DEF and
+views have the same sha256 in the clean clone as in the working build of run 009 (the
+GDS differs in its header dates only); each run record lists the hand-off sums.
+The close-up of the change:
 
 ![Revision 2 ECO: spares used (orange), cells on the rerouted nets (blue), wires by layer](doc/images/eco_rev2.png)
 
 **Closed in this release:** the floorplan check reads routed layouts (release 1.0's
 final and the ECO's); the reset sweep checks the commit handshake at every edge, and
 the plant of a commit request cleared one edge late now fails it (fault
-`request_cleared_late_sweep`); the hand-off views carry sha256 sums (`make
-handoff_sums`).
+`request_cleared_late_sweep`); on the netlist it loads a random start state into
+every flip-flop (through the scan chains) before every eighth case, 90 start states
+over 690 cases, and passes on both releases' netlists; the mode switch runs with SS and
+FF delays from the extracted layout on both releases' layouts (`make switch_sdf`, 16
+of 16 runs each), with a planted overlap of the enables as a fault; the hand-off views
+carry sha256 sums (`make handoff_sums`).
 
-**Open:** release 1.1 is not released. The run from one clean clone (`make
-signoff`, then `make rev2_signoff`, then `signoff run signoff/corr_slice_rev2.toml
---release`) was not made, so no commit is named as release 1.1 and release 1.0's
-checksums in run 009 come from the working build. The mode switch simulation with
-delays from the extracted layout (`make switch_sdf`, SS and FF, both directions, eight
-`clk_b` phases) passes on release 1.0's layout and fails with the enables' overlap
-planted, but it judges each pin against its own steady `clk_a` phase: delays alone give
-498.2 ps at the mux output and down to 495.4 ps at a leaf, so the specification's
-literal 500 ps rule is a listed miss in `signoff/pending`. It was not run on the ECO's
-layout. The reset sweep's netlist runs with
-a start state drawn per case have not been seen to finish (one shard ran over 11
-minutes); the netlist figures above are from the sweep before that change. The mutant
-draw put no mutant on the new clear term, which the fault `commit_clear_lost` and
-hand-made faults show the bench catching.
-
+**Open:** the specification's literal 500 ps rule for `clk_core` pulses is missed by
+the tree's duty-cycle distortion alone: steady `clk_a` gives 498.2 ps at the mux
+output (SS) and down to 495.4 ps at a leaf (FF), so the delayed switch judges each pin
+against its own steady phase and the rule stands in `signoff/pending`. The reset
+sweep loads a new start state before every eighth netlist case, not before each,
+since a load costs about 25 s of simulation against about 1 s a case. The mutant draw
+put no mutant on the new clear term, which the fault `commit_clear_lost` and
+hand-made faults show the bench catching. The mutant check passes (90% and 90%
+against 85% and 70%) but prints five survivors in both releases, which no test has
+been written for yet: `write_enable_q` of `u_hist_wy` stuck at 1 at the macro pin,
+`select_n` of the `clk_cfg` mux stuck at 1, the enable of `u_dec_y`'s first half-band
+clock gate stuck at 1, `in_valid && lane == 2'd3` in `u_hist_wx`'s write enable stuck
+at 1, and `header_write_0` of the integration control inverted. Items below the
+ECO that the block still leaves open are those of release 1.0 (register-file macros
+with a typical view only and no layout; ASAP7's LVS traces metal to pins only).
