@@ -22,7 +22,9 @@ Figures come from run 010: `make signoff` from a clean clone of commit 072297e, 
 as runs 006 and 007), ran the project's own scripts and the whole sign-off; that
 sign-off failed on one fault entry of its own configuration, mended in commit dc4e170,
 after which the whole sign-off was run again on the same build (SIGNOFF PASS, 31 checks). Rows
-that name an own script took their figure from the same build.
+that name an own script took their figure from the same build, in the 072297e run; the
+own scripts were not run again after dc4e170, which changed none of their inputs, and
+`make signoff` has not yet been run as one command from a clean clone of dc4e170.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
