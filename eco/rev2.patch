@@ -130,7 +130,16 @@
      lags = id[7:0];
      if (lags < 40 || lags > 64 || lags % 8 != 0) begin
        fail($sformatf("ID gives LAGS %0d", lags));
-@@ -1160,36 +1186,24 @@
+@@ -973,7 +999,7 @@
+   endtask
+ 
+   function automatic bit [31:0] expected_id();
+-    return {16'h4743, 8'd1, 8'(lags)};
++    return id_word(lags);
+   endfunction
+ 
+   // Core reset at minimum length with samples in every cycle and a register read
+@@ -1164,36 +1190,24 @@
        fail("commits: BUSY 0 while the commit waits for the boundary");
      s2 = make_set(1, 0, 0, 3, 3, 9, 1);
      reg_write(ADDR_INT_LEN, s2.int_len);
@@ -171,7 +180,7 @@
      // COMMIT at each core cycle offset around a boundary. The last sample of the
      // integration is held back so that it lands a chosen number of cycles from
      // the cycle in which the write takes effect.
-@@ -1236,10 +1250,14 @@
+@@ -1240,10 +1254,14 @@
    bit commit_done = 1;
  
    // Resets in the phases of the commit handshake. outcome 0: the reset set
@@ -187,7 +196,7 @@
      commit_done = 1;
      what = $sformatf("resets %s %s", phase, (kind == 0) ? "core" : (kind == 1) ? "cfg" : "both");
      note(what);
-@@ -1259,11 +1277,25 @@
+@@ -1263,11 +1281,25 @@
      end
      wait_edges(rand_range(0, 100));
  
@@ -215,7 +224,7 @@
        #20;
      end else if (phase == "acknowledge") begin
        // Idle core takes the commit at once, and clk_cfg is held so the request stays high
-@@ -1289,6 +1321,9 @@
+@@ -1293,6 +1325,9 @@
          end
        join
        #60;
@@ -225,7 +234,7 @@
      end else
        wait_edges(rand_range(20, 300));
  
-@@ -1330,9 +1365,7 @@
+@@ -1334,9 +1369,7 @@
      if (outcome == 1 && kind != 1)
        expect_taken_after_reset(next);
      wait_not_busy(2000);
@@ -236,12 +245,7 @@
      if (kind != 0)
        check_staged_defaults(what);
  
-@@ -1483,11 +1516,11 @@
-     reg_write(ADDR_OVERRUN, 32'hFFFF_FFFF);
-     foreach (staged[i])
-       expect_reg(staged[i], 32'hFFFF_FFFF, values[i] & masks[i], "staged set after unmapped writes");
--    expect_reg(ADDR_ID, 32'hFFFF_FFFF, {16'h4743, 8'd1, 8'(lags)}, "ID after a write");
-+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, id_word(lags), "ID after a write");
+@@ -1491,7 +1524,7 @@
      expect_reg(ADDR_COMMIT, 32'hFFFF_FFFF, 0, "COMMIT reads 0");
  
      // SETTLING and ACTIVE while the window runs
@@ -250,7 +254,7 @@
      commit_set(s);
      #350;
      read_status(status);
-@@ -1500,29 +1533,34 @@
+@@ -1504,29 +1537,34 @@
        fail($sformatf("regs: STATUS %h while running, expected SNAPSHOT ACTIVE", status));
  
      // BUSY, COMMIT_ERROR and its write 1 to clear

@@ -972,6 +972,10 @@ module corr_slice_tb;
     expect_reg(ADDR_DELAY_WIDE_Y, 32'hFFFF_FFFF, 0, what);
   endtask
 
+  function automatic bit [31:0] expected_id();
+    return {16'h4743, 8'd1, 8'(lags)};
+  endfunction
+
   // Core reset at minimum length with samples in every cycle and a register read
   // in the first cycle after the release
   task automatic core_reset_with_access(bit [15:0] address, bit [31:0] value);
@@ -1483,7 +1487,7 @@ module corr_slice_tb;
     reg_write(ADDR_OVERRUN, 32'hFFFF_FFFF);
     foreach (staged[i])
       expect_reg(staged[i], 32'hFFFF_FFFF, values[i] & masks[i], "staged set after unmapped writes");
-    expect_reg(ADDR_ID, 32'hFFFF_FFFF, {16'h4743, 8'd1, 8'(lags)}, "ID after a write");
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, expected_id(), "ID after a write");
     expect_reg(ADDR_COMMIT, 32'hFFFF_FFFF, 0, "COMMIT reads 0");
 
     // SETTLING and ACTIVE while the window runs
