@@ -116,11 +116,14 @@ module corr_slice_tb;
   endfunction
 
   // CLOCKS
-  // clk_a and clk_cfg can be stopped at a chosen level. clk_b has 977 and 976 ps halves.
+  // clk_a can be stopped at a chosen level, clk_b low and clk_cfg where it stands.
+  // clk_b has 977 and 976 ps halves.
   real period_a = 1.0;
   bit clk_a_run = 1;
   bit clk_a_hold = 0;
+  bit clk_b_run = 1;
   bit clk_cfg_run = 1;
+  real cfg_half_period = 5.0;
 
   always begin
     #(period_a / 2.0);
@@ -131,7 +134,8 @@ module corr_slice_tb;
   initial begin
     #0.3;
     forever begin
-      clk_b = 1;
+      if (clk_b_run)
+        clk_b = 1;
       #0.977;
       clk_b = 0;
       #0.976;
@@ -149,7 +153,7 @@ module corr_slice_tb;
   initial begin
     #2.7;
     forever begin
-      #5.0;
+      #(cfg_half_period);
       if (clk_cfg_run)
         clk_cfg = ~clk_cfg;
     end
@@ -1008,6 +1012,129 @@ module corr_slice_tb;
     valid_mode = saved_valid;
   endtask
 
+  // TEST MODE
+  // A register access timed to clk_scan, which clocks the register port while mode_test is 1
+  task automatic scan_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                             output bit [31:0] read_data);
+    int cycles;
+    read_data = 0;
+    @(negedge clk_scan);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    cycles = 0;
+    forever begin
+      @(posedge clk_scan);
+      cycles++;
+      if (reg_ack === 1'b1 || cycles > 40)
+        break;
+      if (reg_rdata !== 32'h0)
+        fail($sformatf("test mode: reg_rdata %h before the acknowledge", reg_rdata));
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("test mode: no acknowledge for address %h", address));
+      reg_req = 0;
+      return;
+    end
+    read_data = reg_rdata;
+    if (write && reg_rdata !== 32'h0)
+      fail($sformatf("test mode: reg_rdata %h in a write acknowledge", reg_rdata));
+    if (ack_latency >= 0 && cycles != ack_latency)
+      fail($sformatf("test mode: acknowledge latency %0d edges, %0d in functional mode", cycles, ack_latency));
+
+    @(negedge clk_scan);
+    reg_req = 0;
+    reg_addr = rand64();
+    reg_wdata = rand64();
+    cycles = 0;
+    forever begin
+      @(posedge clk_scan);
+      cycles++;
+      if (reg_ack === 1'b0 || cycles > 40)
+        break;
+    end
+    if (reg_ack !== 1'b0)
+      fail($sformatf("test mode: acknowledge for address %h does not fall", address));
+    else if (reg_rdata !== 32'h0)
+      fail($sformatf("test mode: reg_rdata %h after the acknowledge", reg_rdata));
+  endtask
+
+  // ID and the staged set in test mode, first with clk_cfg held high and then with
+  // clk_cfg running at 7.3 ns against clk_scan's 10 ns. The slice returns to
+  // functional mode through both resets.
+  task automatic test_mode_registers(input bit [15:0] staged[6], input bit [31:0] masks[6]);
+    bit [31:0] values[6];
+    bit [31:0] data;
+    string what;
+
+    // Functional clocks stopped, clk_a and clk_b low and clk_cfg high
+    valid_mode = 0;
+    wait_edges(4);
+    cfg_checks = 0;
+    @(posedge clk_cfg);
+    clk_cfg_run = 0;
+    clk_a_hold = 0;
+    clk_a_run = 0;
+    clk_b_run = 0;
+    #5;
+
+    // Test mode, then both resets on clk_scan
+    @(negedge clk_scan);
+    mode_test = 1;
+    @(negedge clk_scan);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    repeat (9) @(posedge clk_scan);
+    @(negedge clk_scan);
+    rst_cfg_n = 1;
+    rst_core_n = 1;
+    repeat (4) @(posedge clk_scan);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0)
+        what = "test mode with clk_cfg high";
+      else begin
+        what = "test mode with clk_cfg running";
+        cfg_half_period = 3.65;
+        clk_cfg_run = 1;
+      end
+      note(what);
+      scan_access(0, ADDR_ID, 0, data);
+      if (data != expected_id())
+        fail($sformatf("%s: ID reads %h, expected %h", what, data, expected_id()));
+      foreach (staged[i]) begin
+        values[i] = rand64();
+        scan_access(1, staged[i], values[i], data);
+      end
+      foreach (staged[i]) begin
+        scan_access(0, staged[i], 0, data);
+        if (data != (values[i] & masks[i]))
+          fail($sformatf("%s: register %h reads %h, written %h", what, staged[i], data, values[i]));
+      end
+    end
+
+    // Functional mode again, with both resets held while the clocks restart
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    @(negedge clk_cfg);
+    clk_cfg_run = 0;
+    @(negedge clk_scan);
+    mode_test = 0;
+    cfg_half_period = 5.0;
+    cfg_checks = 1;
+    clk_a_run = 1;
+    clk_b_run = 1;
+    clk_cfg_run = 1;
+    repeat (9) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1;
+    #20;
+    rst_core_n = 1;
+    repeat (4) @(posedge clk_cfg);
+    valid_mode = 1;
+  endtask
+
   // TESTS
   task automatic test_workload();
     set_t s;
@@ -1460,6 +1587,8 @@ module corr_slice_tb;
     staged = '{ADDR_CONTROL, ADDR_RATIO, ADDR_INT_LEN, ADDR_DELAY_NARROW, ADDR_DELAY_WIDE_X, ADDR_DELAY_WIDE_Y};
     masks = '{32'h3, 32'h3, 32'hFFFF, 32'h1FF, 32'h1FF, 32'h1FF};
     unmapped = '{16'h000C, 16'h000D, 16'h000F, 16'h0010, 16'h0011, 16'h0081, 16'h0101, 16'h1002, 16'h8003, 16'hFFFF};
+
+    test_mode_registers(staged, masks);
 
     // Reset values
     check_staged_defaults("regs reset values");
