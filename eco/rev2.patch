@@ -58,7 +58,7 @@
  
 --- a/tb/corr_slice_tb.sv
 +++ b/tb/corr_slice_tb.sv
-@@ -680,6 +680,11 @@
+@@ -688,6 +688,11 @@
    endfunction
  
    // REGISTER MASTER
@@ -70,7 +70,7 @@
    bit access_write = 0;
    bit cfg_checks = 0;
    bit request_open = 0;
-@@ -792,6 +797,8 @@
+@@ -800,6 +805,8 @@
      bit [31:0] unused;
      bit done;
      reg_access(1, address, data, unused, done);
@@ -79,7 +79,7 @@
    endtask
  
    task automatic reg_read(bit [15:0] address, output bit [31:0] data);
-@@ -857,10 +864,23 @@
+@@ -865,10 +872,23 @@
  
    // Write COMMIT for a staged set the slice accepts; the set joins the candidates
    task automatic commit_staged(inout set_t s);
@@ -104,7 +104,7 @@
    endtask
  
    task automatic commit_set(inout set_t s);
-@@ -870,8 +890,14 @@
+@@ -878,8 +898,14 @@
  
    task automatic read_status(output bit [31:0] status);
      reg_read(ADDR_STATUS, status);
@@ -119,7 +119,7 @@
    task automatic wait_not_busy(int limit_ns);
      bit [31:0] status;
      realtime start;
-@@ -956,8 +982,8 @@
+@@ -964,8 +990,8 @@
      rst_core_n = 1;
      repeat (4) @(posedge clk_cfg);
      reg_read(ADDR_ID, id);
@@ -130,7 +130,7 @@
      lags = id[7:0];
      if (lags < 40 || lags > 64 || lags % 8 != 0) begin
        fail($sformatf("ID gives LAGS %0d", lags));
-@@ -977,7 +1003,7 @@
+@@ -985,7 +1011,7 @@
    endtask
  
    function automatic bit [31:0] expected_id();
@@ -139,7 +139,7 @@
    endfunction
  
    // Core reset at minimum length with samples in every cycle and a register read
-@@ -1291,36 +1317,24 @@
+@@ -1299,36 +1325,24 @@
        fail("commits: BUSY 0 while the commit waits for the boundary");
      s2 = make_set(1, 0, 0, 3, 3, 9, 1);
      reg_write(ADDR_INT_LEN, s2.int_len);
@@ -180,7 +180,7 @@
      // COMMIT at each core cycle offset around a boundary. The last sample of the
      // integration is held back so that it lands a chosen number of cycles from
      // the cycle in which the write takes effect.
-@@ -1367,10 +1381,14 @@
+@@ -1375,10 +1389,14 @@
    bit commit_done = 1;
  
    // Resets in the phases of the commit handshake. outcome 0: the reset set
@@ -196,7 +196,7 @@
      commit_done = 1;
      what = $sformatf("resets %s %s", phase, (kind == 0) ? "core" : (kind == 1) ? "cfg" : "both");
      note(what);
-@@ -1390,11 +1408,25 @@
+@@ -1398,11 +1416,25 @@
      end
      wait_edges(rand_range(0, 100));
  
@@ -224,7 +224,7 @@
        #20;
      end else if (phase == "acknowledge") begin
        // Idle core takes the commit at once, and clk_cfg is held so the request stays high
-@@ -1420,6 +1452,9 @@
+@@ -1428,6 +1460,9 @@
          end
        join
        #60;
@@ -234,7 +234,7 @@
      end else
        wait_edges(rand_range(20, 300));
  
-@@ -1461,9 +1496,7 @@
+@@ -1469,9 +1504,7 @@
      if (outcome == 1 && kind != 1)
        expect_taken_after_reset(next);
      wait_not_busy(2000);
@@ -245,7 +245,7 @@
      if (kind != 0)
        check_staged_defaults(what);
  
-@@ -1620,7 +1653,7 @@
+@@ -1668,7 +1701,7 @@
      expect_reg(ADDR_COMMIT, 32'hFFFF_FFFF, 0, "COMMIT reads 0");
  
      // SETTLING and ACTIVE while the window runs
@@ -254,7 +254,7 @@
      commit_set(s);
      #350;
      read_status(status);
-@@ -1633,29 +1666,34 @@
+@@ -1681,29 +1714,34 @@
        fail($sformatf("regs: STATUS %h while running, expected SNAPSHOT ACTIVE", status));
  
      // BUSY, COMMIT_ERROR and its write 1 to clear

@@ -445,6 +445,9 @@ module corr_slice_tb;
   int workload_seq[$];
   longint workload_d0[$];
   int workload_len[$];
+  int overrun_seq[$];
+  longint overrun_d0[$];
+  int overrun_gap[$];
 
   function automatic longint lag_value(bit [63:0] word);
     return longint'(signed'(word[39:0]));
@@ -651,6 +654,11 @@ module corr_slice_tb;
       workload_seq.push_back(seq);
       workload_d0.push_back(d0);
       workload_len.push_back(length);
+    end
+    if (test_name == "overrun") begin
+      overrun_seq.push_back(seq);
+      overrun_d0.push_back(d0);
+      overrun_gap.push_back(gap);
     end
   endfunction
 
@@ -1527,26 +1535,66 @@ module corr_slice_tb;
   task automatic test_overrun();
     set_t s;
     bit [31:0] count;
+    int first;
+    int waiting;
+    longint waited;
+    longint release_v[4];
+    realtime start;
     valid_mode = 1;
     ready_mode = 0;
     s = make_set(1, 0, 0, 1, 5, 5, 5);
     commit_set(s);
     wait_frames_of(s.id, 2, 4000);
-    while (frame_words.size() < 10)
-      wait_edges(1);
     overrun_allowed = 1;
-    ready_mode = 2;
-    wait_taken(256 * 4);
-    ready_mode = 0;
-    wait_frames_of(s.id, frames_by_set[s.id] + 4, 6000);
-    if (discarded_total == 0)
-      fail("overrun: no integration was discarded");
+
+    // Four stalls of four dumps. The first holds the frame in flight and each later one
+    // holds the frame that waited through the stall before it. An integration that ends
+    // during a stall can only wait in the buffer that the held frame leaves free, so the
+    // waiting buffer alternates from stall to stall.
+    first = -1;
+    foreach (release_v[k]) begin
+      start = $realtime;
+      while ((frame_words.size() < 10 || (first >= 0 && overrun_seq.size() < first + k))
+             && $realtime - start < 2000)
+        wait_edges(1);
+      if (frame_words.size() < 10 || (first >= 0 && overrun_seq.size() != first + k)) begin
+        fail($sformatf("overrun: the frame to hold in stall %0d was not in flight", k));
+        return;
+      end
+      if (first < 0)
+        first = overrun_seq.size();
+      ready_mode = 2;
+      wait_edges(4 * 256);
+      ready_mode = 0;
+      release_v[k] = v_now();
+    end
+
+    // Each waiting frame ended more than a dump before its release, with integrations
+    // discarded behind it
+    start = $realtime;
+    while (overrun_seq.size() < first + 6 && $realtime - start < 3000)
+      wait_edges(16);
+    if (overrun_seq.size() < first + 6) begin
+      fail("overrun: the frames after the last stall did not arrive");
+      return;
+    end
+    foreach (release_v[k]) begin
+      waiting = first + k + 1;
+      waited = release_v[k] - 256 * (overrun_d0[waiting] + 1);
+      note($sformatf("stall %0d: seq %0d held, seq %0d waited %0d cycles, %0d discarded behind it", k,
+                     overrun_seq[waiting - 1], overrun_seq[waiting], waited, overrun_gap[waiting + 1]));
+      if (waited <= 256)
+        fail($sformatf("overrun: seq %0d waited only %0d cycles in stall %0d", overrun_seq[waiting], waited, k));
+      if (overrun_gap[waiting + 1] == 0)
+        fail($sformatf("overrun: no integration discarded while seq %0d waited", overrun_seq[waiting]));
+    end
+
     wait_snapshot();
     reg_read(ADDR_OVERRUN, count);
     if (count != discarded_total)
       fail($sformatf("overrun: OVERRUN reads %0d, %0d integrations missing", count, discarded_total));
     note($sformatf("%0d integrations discarded", discarded_total));
-    min_frames = 6;
+    min_frames = 8;
   endtask
 
   task automatic test_stalls();
