@@ -11,3 +11,4 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 010,2026-12-23,072297e,make signoff from a clean clone; whole sign-off again at dc4e170,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF FAIL at 072297e on faults only (switch_overlap_delays could not run on the clean build; 30 passed); after the entry's mend SIGNOFF PASS (31 checks; 11 of 11 faults); own scripts pass; final DEF and views equal to run 009's working build (GDS header dates aside)
 011,2026-12-23,dc4e170,make rev2_signoff in the clone of run 010,64,47291,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice-rev2 (32 checks); frozen 15/15; 5 spares; 15 nets on M1-M5; ECO DEF equal to run 009's; own checks on the ECO pass
 012,2026-12-23,dc4e170,release run of revision 2 (signoff --release) in the clone of run 010,64,47291,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice-rev2 with the release bars (32 checks); release 1.1
+013,2026-12-23,6d23c78,make signoff as one command from a clean clone,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS (31 checks; 11 of 11 faults); own scripts pass; 74 min; final DEF and views equal to run 010's (GDS header dates aside); mutants: same five survivors
