@@ -12,3 +12,4 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 011,2026-12-23,dc4e170,make rev2_signoff in the clone of run 010,64,47291,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice-rev2 (32 checks); frozen 15/15; 5 spares; 15 nets on M1-M5; ECO DEF equal to run 009's; own checks on the ECO pass
 012,2026-12-23,dc4e170,release run of revision 2 (signoff --release) in the clone of run 010,64,47291,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice-rev2 with the release bars (32 checks); release 1.1
 013,2026-12-23,6d23c78,make signoff as one command from a clean clone,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS (31 checks; 11 of 11 faults); own scripts pass; 74 min; final DEF and views equal to run 010's (GDS header dates aside); mutants: same five survivors
+014,2026-12-24,6913a22,make signoff then make rev2_signoff then the revision 2 release run in one clean clone,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice (31 checks; own scripts pass; 91 min); SIGNOFF PASS corr_slice-rev2 (32; frozen 15/15; goals 11/11; 46 min); release run SIGNOFF PASS (32; 19 min); mutants 28/30 and 19/20; views equal to runs 010/011 (GDS header dates aside)
