@@ -309,7 +309,7 @@ asserts each reset at its minimum length, alone and together, at every
 transfer, from a random start state, and every case ends as
 :doc:`interface` specifies (690 and 414 cases on the RTL with ``clk_a`` and
 ``clk_b``, 690 on the final netlist from 90 start states loaded into every
-flip-flop; run 010, and the same on revision 2's netlist in run 011).
+flip-flop; run 014, and the same on revision 2's netlist in the same run).
 
 Lag port
 --------
@@ -354,7 +354,7 @@ Revision 2
 ----------
 
 Revision 2 is release 1.0's layout with a metal-only ECO (``eco/``, run 009 in
-the working build and run 011 from a clean clone, with the same ECO DEF).
+the working build and runs 011 and 014 from clean clones, with the same ECO DEF).
 The base layers, placement, pins, LEF and clock tree are release 1.0's, and the
 wires of M6 to M9 too; 15 nets on M1 to M5 change. What changes for the chip:
 
@@ -363,7 +363,7 @@ wires of M6 to M9 too; 15 nets on M1 to M5 change. What changes for the chip:
   read path and ``reg_rdata`` touch differ; every port, pin and the LEF are the
   same, so the chip's floorplan and routing to the block stay as they are.
 - The GDS, netlist and SPEF of ``make rev2_views``, with the sha256 of each in
-  run 011 (release 1.0's in run 010).
+  run 014, equal to run 011's (release 1.0's in runs 010 and 014).
 
 What changes for the driver:
 
@@ -398,8 +398,8 @@ Known weaknesses
   extracted layout: the shortest ``clk_core`` phases are those of steady
   ``clk_a``, 498.2 ps at the mux output and 495.4 ps to 496.8 ps at the four
   quadrant leaves, so the tree's duty-cycle distortion alone misses the 500 ps
-  rule by up to 4.6 ps; the handover adds no shorter phase (runs 010 and 011,
-  release 1.0's layout and revision 2's, with equal figures).
+  rule by up to 4.6 ps; the handover adds no shorter phase (run 014, release
+  1.0's layout and revision 2's, with equal figures).
 - On the netlist the reset sweep loads a new random start state before every
   eighth case, not before each: 90 start states over 690 cases. A load through
   the scan chains costs about 25 s of simulation against about 1 s a case, and

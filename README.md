@@ -10,21 +10,19 @@ and SHIFT (`clk_scan`).
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
-The picture is the routed layout of run 007 (rebuilt byte for byte in run 010), drawn by `flow/picture.tcl` from the
+The picture is the routed layout of run 007 (rebuilt byte for byte in runs 010, 013 and 014), drawn by `flow/picture.tcl` from the
 final DEF and scaled by `make doc/images/layout.png`. The three history macros sit at
 the north center, the four bank macros at the inner ends of their lag quadrants, and
 the power grid's M8 and M9 straps run over the whole block.
 
 ## Targets
 
-Figures come from run 010: `make signoff` from a clean clone of commit 072297e, with
-`build/` a link to an empty folder, which rebuilt the layout to GDS (the same final DEF
-as runs 006 and 007), ran the project's own scripts and the whole sign-off; that
-sign-off failed on one fault entry of its own configuration, mended in commit dc4e170,
-after which the whole sign-off was run again on the same build (SIGNOFF PASS, 31 checks). Rows
-that name an own script took their figure from the same build, in the 072297e run; the
-own scripts were not run again after dc4e170, which changed none of their inputs, and
-`make signoff` has not yet been run as one command from a clean clone of dc4e170.
+Figures come from run 014: `make signoff` as one uninterrupted command from a clean
+clone of commit 6913a22, with `build/` a link to an empty folder. It rebuilt the layout
+to GDS (the same final DEF as runs 007, 010 and 013), ran the project's own scripts,
+which all passed, and the whole sign-off (SIGNOFF PASS, 31 checks). Run 013 gave the
+same result at commit 6d23c78, before the bench gained the tests that kill two more
+mutants.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -46,8 +44,8 @@ own scripts were not run again after dc4e170, which changed none of their inputs
 | Lags, products per cycle | 40 to 64, >= 8 x lags | 64, 512 | bench workload | met |
 | Bench on RTL and both netlists | every run | 12 of 12 on each | sign-off `bench`, `gatesim` | met |
 | Coverage | 90% lines and branches | 100% / 99.1% | sign-off | met |
-| Mutants | 85% / 70% | 90% / 90% | sign-off | met |
-| Own checks fail on a planted fault | every check | 11 of 11 faults caught (run 010, second sign-off) | sign-off `faults` | met |
+| Mutants | 85% / 70% | 93.3% / 95% (three survivors, see Release 1.1) | sign-off | met |
+| Own checks fail on a planted fault | every check | 11 of 11 faults caught | sign-off `faults` | met |
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 500 ps, model match | shortest phase 500 ps, frames match | `make sims` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make sims` | met |
 | Mode switch with SS and FF delays of the extracted layout, 8 `clk_b` phases | no pulse < 500 ps | no pulse shorter than steady `clk_a`'s; steady `clk_a` itself gives 498.2 ps at the mux output and 495.4 ps at a leaf | `make switch_sdf` | missed (`signoff/pending`) |
@@ -132,15 +130,15 @@ database, the views, the own checks on the ECO and the sign-off of
 [signoff/corr_slice_rev2.toml](signoff/corr_slice_rev2.toml), whose `[frozen]` table
 holds the base layers, placement, pins, outline, ports, clock tree and M6 to M9.
 
-Release 1.1 is commit dc4e170. Its figures come from runs 010 and 011
-([runs/010-clean-clone-release-1-0.rst](runs/010-clean-clone-release-1-0.rst),
-[runs/011-clean-clone-release-1-1.rst](runs/011-clean-clone-release-1-1.rst)), made in
+Release 1.1 is commit 6913a22. Its figures come from run 014
+([runs/014-clean-clone-release-1-1.rst](runs/014-clean-clone-release-1-1.rst)), made in
 one clean clone with `build/` a link to an empty folder: `make signoff` rebuilt
-release 1.0 (its sign-off failed on one of its own fault entries, mended in dc4e170,
-and the whole sign-off then gave SIGNOFF PASS, 31 checks), then `make rev2_signoff`
-gave SIGNOFF PASS on the revision 2 configuration (32 checks, frozen 15 of 15), and
-`signoff run signoff/corr_slice_rev2.toml --release` gave SIGNOFF PASS with the
-release bars (32 checks). The ECO uses five
+release 1.0 and gave SIGNOFF PASS (31 checks) with every own script passing, then
+`make rev2_signoff` gave SIGNOFF PASS on the revision 2 configuration (32 checks,
+frozen 15 of 15), and `signoff run signoff/corr_slice_rev2.toml --release` gave
+SIGNOFF PASS with the release bars (32 checks). Runs 010 to 012 had given the same
+layout, ECO and verdicts at commit dc4e170, and run 013 the same `make signoff` at
+6d23c78; 6913a22 adds only bench tests. The ECO uses five
 spare gates of the center cluster, reroutes 15 nets on M1 to M5 with 0 router
 violations, adds, removes, moves or resizes no cell, and leaves the LEF byte for byte
 release 1.0's; the changed paths keep at least 8.4 ns of setup and 94 ps of hold slack
@@ -166,13 +164,30 @@ the tree's duty-cycle distortion alone: steady `clk_a` gives 498.2 ps at the mux
 output (SS) and down to 495.4 ps at a leaf (FF), so the delayed switch judges each pin
 against its own steady phase and the rule stands in `signoff/pending`. The reset
 sweep loads a new start state before every eighth netlist case, not before each,
-since a load costs about 25 s of simulation against about 1 s a case. The mutant draw
-put no mutant on the new clear term, which the fault `commit_clear_lost` and
-hand-made faults show the bench catching. The mutant check passes (90% and 90%
-against 85% and 70%) but prints five survivors in both releases, which no test has
-been written for yet: `write_enable_q` of `u_hist_wy` stuck at 1 at the macro pin,
-`select_n` of the `clk_cfg` mux stuck at 1, the enable of `u_dec_y`'s first half-band
-clock gate stuck at 1, `in_valid && lane == 2'd3` in `u_hist_wx`'s write enable stuck
-at 1, and `header_write_0` of the integration control inverted. Items below the
+since a load costs about 25 s of simulation against about 1 s a case. The 17 latches
+of the netlist (13 scan lockup latches and the latches of the four clock gates) get
+no drawn start state. The mutant draw put no mutant on the new clear term, which the
+fault `commit_clear_lost` and hand-made faults show the bench catching.
+
+The mutant check passes at 93.3% and 95% (28 of 30 and 19 of 20, against 85% and 70%)
+in both releases. Two survivors of runs 010 to 013 are caught since 6913a22: the
+`regs` run now raises `mode_test` and uses the register port on `clk_scan` with
+`clk_cfg` held high and then running, which catches `select_n` of the `clk_cfg` mux
+stuck at 1, and the `overrun` run holds each frame buffer in turn through stalls of
+four dumps, which catches `header_write_0` of the integration control inverted. Three
+survivors remain with no test. By our reading of the RTL, each changes only state
+that no delivered frame or register read can show. The check's own proof did not
+decide them and we have not proved it either.
+
+- `write_enable_q` of `u_hist_wy` stuck at 1 at the macro pin, and `in_valid && lane
+  == 2'd3` of `u_hist_wx` stuck at 1. The extra writes go only to the history word
+  being filled, which is written whole before it is read. A read fetches a complete
+  word, or at delays of 509 to 511 the next word before the write pointer enters it,
+  and the read port holds the fetched word.
+- The enable of `u_dec_y`'s first half-band clock gate stuck at 1. HB1 feeds the
+  path only at ratio 4, where its gate is open anyway, and a change to ratio 4 is a
+  settle event, whose window flushes the filters before an integration can start.
+
+Items below the
 ECO that the block still leaves open are those of release 1.0 (register-file macros
 with a typical view only and no layout; ASAP7's LVS traces metal to pins only).
