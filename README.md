@@ -188,6 +188,11 @@ decide them and we have not proved it either.
   path only at ratio 4, where its gate is open anyway, and a change to ratio 4 is a
   settle event, whose window flushes the filters before an integration can start.
 
-Items below the
-ECO that the block still leaves open are those of release 1.0 (register-file macros
+Known limits of the bench's new parts: the `overrun` run gives the same stalls for
+every seed, it reads `OVERRUN` only after the last stall, so a count that is wrong in
+one stall but right in total would pass, and test mode covers the register port only
+(no commit or frame runs on `clk_scan`). Several older waits of the bench have no time
+limit of their own and end only at its 400 us watchdog, which fails the run.
+
+Items below the ECO that the block still leaves open are those of release 1.0 (register-file macros
 with a typical view only and no layout; ASAP7's LVS traces metal to pins only).
