@@ -61,8 +61,11 @@ The ECO's own checks all passed (floorplan on the routed ECO, scan shift 16 of 1
 four-state reset, the reset sweep on the ECO's netlist with 0 failed, the delayed
 switch 16 of 16). The changed paths (``reg_rdata[8]`` and ``[9]`` and
 ``COMMIT_ERROR``) keep at least 8,452 ps of setup slack and 94.3 ps of hold slack in
-every mode and corner, and the worst of the whole layout stays +45.8 ps setup at SS and
-+17.3 ps hold at FF in PLAYBACK (+17.4 ps in release 1.0).
+every mode and corner. The same table's whole-layout rows keep 45.8 ps setup and
+42.8 ps hold at SS in PLAYBACK, and go from 17.4 to 17.3 ps hold at FF. That table
+comes from the ECO's own path script (``eco/eco_paths.tcl``), not from sign-off,
+whose PLAYBACK setup slack at SS is +62.4 ps; the two figures were not reconciled
+here.
 
 ::
 
@@ -120,6 +123,7 @@ design,bench -j 4`` on the bench before and after the change, run one after the
 other on a lightly loaded machine. Most of the check is the bench's build, which
 depends on load.
 
-Not run: CI's flow steps ran in another clone of 6913a22 during part of this run, and
-the two shared the machine. Gate simulation of the new test-mode part covers only the
-register port, and no commit or frame runs on ``clk_scan``.
+CI's steps ran in another clone of 6913a22 during part of ``make signoff``, so the
+two shared the machine; the final DEF still equals run 013's, so the layout did not
+depend on it. Not covered: the new test-mode part tests the register port only, on the RTL
+and in gate simulation, and no commit or frame runs on ``clk_scan``.
