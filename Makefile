@@ -15,10 +15,12 @@ LAGS ?= 64
 # SOURCES
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
 RTL_INCLUDE_DIRS ?= rtl
+FLOW_DIR ?= flow
+SDC_DIR ?= constraints
 SDC_FILE ?= constraints/playback.sdc
 REALTIME_SDC ?= constraints/realtime.sdc
-SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
-SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
+SCAN_SWAP := $(wildcard $(FLOW_DIR)/scan_swap.tcl)
+SCAN_STITCH := $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 
 # LIBRARIES
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -42,9 +44,9 @@ SYNTH_EFFORT ?= medium
 export DESIGN RUN_DIR THREADS LAGS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS SDC_FILE
 export RTL_SOURCES RTL_INCLUDE_DIRS SYNTH_DONT_USE SYNTH_EFFORT
 
-FLOW_SETTINGS = flow/settings.tcl tools/tools.mk $(SDC_FILE) $(SLOW_LIBS) $(MACRO_LIBS)
+FLOW_SETTINGS = $(FLOW_DIR)/settings.tcl tools/tools.mk $(SDC_FILE) $(SLOW_LIBS) $(MACRO_LIBS)
 # From the clock tree on, stages time both corners, and the mode SDC sources the others.
-CORNER_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS) $(sort $(wildcard constraints/*.sdc)) $(EXTRACT_HOOK)
+CORNER_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS) $(sort $(wildcard $(SDC_DIR)/*.sdc)) $(EXTRACT_HOOK)
 
 # A stage runs again only when the content of its inputs or its settings change.
 # $(1) files, $(2) settings
@@ -68,7 +70,7 @@ define check
 	  exit $$status
 endef
 
-.PHONY: all synth floorplan place cts_trial cts route eco final gds ci_flow picture check_floorplan check_floorplan_routed clock_figures vt_share worst_paths ir_estimate outline clean FORCE
+.PHONY: all synth floorplan place cts_trial cts route_global route eco final gds ci_flow picture check_floorplan check_floorplan_routed clock_figures vt_share worst_paths ir_estimate outline clean FORCE
 all: place
 
 # SYNTHESIS
@@ -86,24 +88,24 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.sha256
 floorplan: $(RUN_DIR)/2_4_pdn.odb
 
 $(RUN_DIR)/2_1_floorplan.sha256: $(RUN_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/outline.tcl $(FLOW_SETTINGS),LAGS=$(LAGS))
+	$(call stamp,$< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_SETTINGS),LAGS=$(LAGS))
 $(RUN_DIR)/2_1_floorplan.odb: $(RUN_DIR)/2_1_floorplan.sha256
-	$(call pnr,flow/floorplan.tcl,2_1_floorplan,NETLIST=$(RUN_DIR)/1_synth.v OUT_DB=$@)
+	$(call pnr,$(FLOW_DIR)/floorplan.tcl,2_1_floorplan,NETLIST=$(RUN_DIR)/1_synth.v OUT_DB=$@)
 
 $(RUN_DIR)/2_2_macros.sha256: $(RUN_DIR)/2_1_floorplan.odb FORCE
-	$(call stamp,$< flow/macros.tcl $(FLOW_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/macros.tcl $(FLOW_SETTINGS))
 $(RUN_DIR)/2_2_macros.odb: $(RUN_DIR)/2_2_macros.sha256
-	$(call pnr,flow/macros.tcl,2_2_macros,IN_DB=$(RUN_DIR)/2_1_floorplan.odb OUT_DB=$@)
+	$(call pnr,$(FLOW_DIR)/macros.tcl,2_2_macros,IN_DB=$(RUN_DIR)/2_1_floorplan.odb OUT_DB=$@)
 
 $(RUN_DIR)/2_3_pins.sha256: $(RUN_DIR)/2_2_macros.odb FORCE
-	$(call stamp,$< flow/pins.tcl $(FLOW_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/pins.tcl $(FLOW_SETTINGS))
 $(RUN_DIR)/2_3_pins.odb: $(RUN_DIR)/2_3_pins.sha256
-	$(call pnr,flow/pins.tcl,2_3_pins,IN_DB=$(RUN_DIR)/2_2_macros.odb OUT_DB=$@)
+	$(call pnr,$(FLOW_DIR)/pins.tcl,2_3_pins,IN_DB=$(RUN_DIR)/2_2_macros.odb OUT_DB=$@)
 
 $(RUN_DIR)/2_4_pdn.sha256: $(RUN_DIR)/2_3_pins.odb FORCE
-	$(call stamp,$< flow/pdn.tcl flow/grid.tcl $(FLOW_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/grid.tcl $(FLOW_SETTINGS))
 $(RUN_DIR)/2_4_pdn.odb: $(RUN_DIR)/2_4_pdn.sha256
-	$(call pnr,flow/pdn.tcl,2_4_pdn,IN_DB=$(RUN_DIR)/2_3_pins.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/2_floorplan.def)
+	$(call pnr,$(FLOW_DIR)/pdn.tcl,2_4_pdn,IN_DB=$(RUN_DIR)/2_3_pins.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/2_floorplan.def)
 
 # PLACEMENT
 place: $(RUN_DIR)/3_3_place_dp.odb
@@ -119,9 +121,9 @@ else
 endif
 
 $(RUN_DIR)/3_1_place_gp.sha256: $(RUN_DIR)/2_5_scan_swap.odb FORCE
-	$(call stamp,$< flow/place_global.tcl $(FLOW_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/place_global.tcl $(FLOW_SETTINGS))
 $(RUN_DIR)/3_1_place_gp.odb: $(RUN_DIR)/3_1_place_gp.sha256
-	$(call pnr,flow/place_global.tcl,3_1_place_gp,IN_DB=$(RUN_DIR)/2_5_scan_swap.odb OUT_DB=$@)
+	$(call pnr,$(FLOW_DIR)/place_global.tcl,3_1_place_gp,IN_DB=$(RUN_DIR)/2_5_scan_swap.odb OUT_DB=$@)
 
 $(RUN_DIR)/3_2_scan_stitch.sha256: $(RUN_DIR)/3_1_place_gp.odb FORCE
 	$(call stamp,$< $(SCAN_STITCH) $(FLOW_SETTINGS),SCAN_STITCH=$(SCAN_STITCH))
@@ -134,43 +136,44 @@ else
 endif
 
 $(RUN_DIR)/3_3_place_dp.sha256: $(RUN_DIR)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$< flow/place_detail.tcl flow/spares.tcl $(FLOW_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/spares.tcl $(FLOW_SETTINGS))
 $(RUN_DIR)/3_3_place_dp.odb: $(RUN_DIR)/3_3_place_dp.sha256
-	$(call pnr,flow/place_detail.tcl,3_3_place_dp,IN_DB=$(RUN_DIR)/3_2_scan_stitch.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/3_place.def)
+	$(call pnr,$(FLOW_DIR)/place_detail.tcl,3_3_place_dp,IN_DB=$(RUN_DIR)/3_2_scan_stitch.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/3_place.def)
 	@cat $(RUN_DIR)/3_place_report.txt
 
 # TRIAL CLOCK TREE
 cts_trial: $(RUN_DIR)/4_cts_trial.odb
 
 $(RUN_DIR)/4_cts_trial.sha256: $(RUN_DIR)/3_3_place_dp.odb FORCE
-	$(call stamp,$< flow/cts_trial.tcl $(REALTIME_SDC) $(FLOW_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/cts_trial.tcl $(REALTIME_SDC) $(FLOW_SETTINGS))
 $(RUN_DIR)/4_cts_trial.odb: $(RUN_DIR)/4_cts_trial.sha256
-	$(call pnr,flow/cts_trial.tcl,4_cts_trial,CTS_STEP=build IN_DB=$(RUN_DIR)/3_3_place_dp.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/4_cts_trial.def)
-	$(call pnr,flow/cts_trial.tcl,4_cts_realtime,CTS_STEP=report IN_DB=$@ SDC_FILE=$(REALTIME_SDC))
+	$(call pnr,$(FLOW_DIR)/cts_trial.tcl,4_cts_trial,CTS_STEP=build IN_DB=$(RUN_DIR)/3_3_place_dp.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/4_cts_trial.def)
+	$(call pnr,$(FLOW_DIR)/cts_trial.tcl,4_cts_realtime,CTS_STEP=report IN_DB=$@ SDC_FILE=$(REALTIME_SDC))
 	@cat $(RUN_DIR)/4_cts_report.txt
 
 # CLOCK TREE
 cts: $(RUN_DIR)/4_cts.odb
 
 $(RUN_DIR)/4_cts.sha256: $(RUN_DIR)/3_3_place_dp.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(CTS_LAYER_HOOK) $(CORNER_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/cts.tcl $(CTS_LAYER_HOOK) $(CORNER_SETTINGS))
 $(RUN_DIR)/4_cts.odb: $(RUN_DIR)/4_cts.sha256
-	$(call pnr,flow/cts.tcl,4_cts,IN_DB=$(RUN_DIR)/3_3_place_dp.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/4_cts.def)
+	$(call pnr,$(FLOW_DIR)/cts.tcl,4_cts,IN_DB=$(RUN_DIR)/3_3_place_dp.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/4_cts.def)
 	@cat $(RUN_DIR)/4_cts_report.txt
 
 # ROUTING
+route_global: $(RUN_DIR)/5_1_route_global.odb
 route: $(RUN_DIR)/5_2_route_detail.odb
 
 $(RUN_DIR)/5_1_route_global.sha256: $(RUN_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route_global.tcl $(CORNER_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/route_global.tcl $(CORNER_SETTINGS))
 $(RUN_DIR)/5_1_route_global.odb: $(RUN_DIR)/5_1_route_global.sha256
-	$(call pnr,flow/route_global.tcl,5_1_route_global,IN_DB=$(RUN_DIR)/4_cts.odb OUT_DB=$@)
+	$(call pnr,$(FLOW_DIR)/route_global.tcl,5_1_route_global,IN_DB=$(RUN_DIR)/4_cts.odb OUT_DB=$@)
 	@cat $(RUN_DIR)/5_1_route_global_report.txt
 
 $(RUN_DIR)/5_2_route_detail.sha256: $(RUN_DIR)/5_1_route_global.odb FORCE
-	$(call stamp,$< flow/route_detail.tcl $(CORNER_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/route_detail.tcl $(CORNER_SETTINGS))
 $(RUN_DIR)/5_2_route_detail.odb: $(RUN_DIR)/5_2_route_detail.sha256
-	$(call pnr,flow/route_detail.tcl,5_2_route_detail,IN_DB=$(RUN_DIR)/5_1_route_global.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/5_route.def)
+	$(call pnr,$(FLOW_DIR)/route_detail.tcl,5_2_route_detail,IN_DB=$(RUN_DIR)/5_1_route_global.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/5_route.def)
 	@cat $(RUN_DIR)/5_2_route_detail_report.txt
 
 # ECO
@@ -178,23 +181,23 @@ $(RUN_DIR)/5_2_route_detail.odb: $(RUN_DIR)/5_2_route_detail.sha256
 eco: $(RUN_DIR)/5_3_eco.odb
 
 $(RUN_DIR)/5_3_eco.sha256: $(RUN_DIR)/5_2_route_detail.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(CORNER_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/eco.tcl $(CORNER_SETTINGS))
 $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/5_3_eco.sha256
-	$(call pnr,flow/eco.tcl,5_3_eco,IN_DB=$(RUN_DIR)/5_2_route_detail.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/5_3_eco.def)
+	$(call pnr,$(FLOW_DIR)/eco.tcl,5_3_eco,IN_DB=$(RUN_DIR)/5_2_route_detail.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/5_3_eco.def)
 	@sed -n '/^added\|^resized\|^removed\|^moved/!p' $(RUN_DIR)/5_3_eco_report.txt
 
 # FILL AND FINAL VIEWS
 final: $(RUN_DIR)/6_final.odb
 
 $(RUN_DIR)/6_1_fill.sha256: $(RUN_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$< flow/fill.tcl $(CORNER_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/fill.tcl $(CORNER_SETTINGS))
 $(RUN_DIR)/6_1_fill.odb: $(RUN_DIR)/6_1_fill.sha256
-	$(call pnr,flow/fill.tcl,6_1_fill,IN_DB=$(RUN_DIR)/5_3_eco.odb OUT_DB=$@)
+	$(call pnr,$(FLOW_DIR)/fill.tcl,6_1_fill,IN_DB=$(RUN_DIR)/5_3_eco.odb OUT_DB=$@)
 
 $(RUN_DIR)/6_final.sha256: $(RUN_DIR)/6_1_fill.odb FORCE
-	$(call stamp,$< flow/final.tcl $(CORNER_SETTINGS))
+	$(call stamp,$< $(FLOW_DIR)/final.tcl $(CORNER_SETTINGS))
 $(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_final.sha256
-	$(call pnr,flow/final.tcl,6_final,IN_DB=$(RUN_DIR)/6_1_fill.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/final.def OUT_NETLIST=$(RUN_DIR)/final.v)
+	$(call pnr,$(FLOW_DIR)/final.tcl,6_final,IN_DB=$(RUN_DIR)/6_1_fill.odb OUT_DB=$@ OUT_DEF=$(RUN_DIR)/final.def OUT_NETLIST=$(RUN_DIR)/final.v)
 	@cat $(RUN_DIR)/6_final_report.txt
 
 $(RUN_DIR)/final.def $(RUN_DIR)/final.v: $(RUN_DIR)/6_final.odb ;
@@ -219,7 +222,7 @@ $(RUN_DIR)/final.gds: $(RUN_DIR)/final.def scripts/merge_gds.py
 # The CI flow stops after global placement and the scan stitch, and fails on any CI condition.
 CI_DB ?= $(RUN_DIR)/3_2_scan_stitch.odb
 ci_flow: $(if $(filter $(RUN_DIR)/%,$(CI_DB)),$(CI_DB))
-	$(call check,flow/ci_checks.tcl,ci_checks,IN_DB=$(CI_DB))
+	$(call check,$(FLOW_DIR)/ci_checks.tcl,ci_checks,IN_DB=$(CI_DB))
 
 CHECK_DB ?= $(RUN_DIR)/3_3_place_dp.odb
 check_floorplan: $(if $(filter $(RUN_DIR)/%,$(CHECK_DB)),$(CHECK_DB))
@@ -251,6 +254,15 @@ PATHS_SPEF_DIR ?=
 worst_paths: $(if $(filter $(RUN_DIR)/%,$(PATHS_DB)),$(PATHS_DB))
 	$(call check,scripts/worst_paths.tcl,worst_paths,CHECK_DB=$(PATHS_DB) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR))
 
+# Failing setup endpoints of a layout at SS, counted by the class of their path, for a
+# trial placement. CLASS_TREE=1 times a layout with its clock tree by propagated clocks,
+# and CLASS_ROUTED=1 extracts the wires of a routed layout.
+CLASS_DB ?= $(RUN_DIR)/3_3_place_dp.odb
+CLASS_TREE ?= 0
+CLASS_ROUTED ?= 0
+endpoint_classes: $(if $(filter $(RUN_DIR)/%,$(CLASS_DB)),$(CLASS_DB))
+	$(call check,scripts/endpoint_classes.tcl,endpoint_classes,CHECK_DB=$(CLASS_DB) CLASS_SDC=$(SDC_FILE) CLASS_TREE=$(CLASS_TREE) CLASS_ROUTED=$(CLASS_ROUTED))
+
 # FAULTS
 # Plants a fault from tests/faults in a database, in place, for the sign-off's fault entries.
 FAULT_DB ?=
@@ -279,8 +291,8 @@ $(RUN_DIR)/2_floorplan.def: $(RUN_DIR)/2_4_pdn.odb ;
 $(RUN_DIR)/3_place.def: $(RUN_DIR)/3_3_place_dp.odb ;
 $(RUN_DIR)/4_cts_trial.def: $(RUN_DIR)/4_cts_trial.odb ;
 
-$(RUN_DIR)/%.png: $(RUN_DIR)/%.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RUN_DIR)/$*_picture.log 2>&1 || { tail -20 $(RUN_DIR)/$*_picture.log; exit 1; }
+$(RUN_DIR)/%.png: $(RUN_DIR)/%.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) $(FLOW_DIR)/picture.tcl > $(RUN_DIR)/$*_picture.log 2>&1 || { tail -20 $(RUN_DIR)/$*_picture.log; exit 1; }
 	@echo "picture: $@"
 
 # OUTLINE
@@ -350,7 +362,7 @@ VIEW_NETLIST ?= $(RUN_DIR)/final.v
 VIEW_GDS ?= $(RUN_DIR)/final.gds
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(DESIGN)_$(mode).sdc) \
-  $(addprefix $(VIEW_DIR)/sdc/,$(sort $(wildcard constraints/*.sdc)))
+  $(addprefix $(VIEW_DIR)/sdc/constraints/,$(notdir $(sort $(wildcard $(SDC_DIR)/*.sdc))))
 VIEW_FILES = $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef $(VIEW_SDCS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef) $(VIEW_MODELS)
 upper = $(shell echo $(1) | tr a-z A-Z)
@@ -369,15 +381,15 @@ $(VIEW_DIR)/$(DESIGN).v: $(VIEW_NETLIST)
 	cp $< $@
 
 # The abstract is checked against the final DEF's pins and supply straps.
-$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_DEF) flow/views.tcl scripts/check_lef.py
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_DEF) $(FLOW_DIR)/views.tcl scripts/check_lef.py
 	@mkdir -p $(@D)
-	$(call pnr,flow/views.tcl,views_lef,VIEW_LEF=$@ IN_DB=$(VIEW_DB))
+	$(call pnr,$(FLOW_DIR)/views.tcl,views_lef,VIEW_LEF=$@ IN_DB=$(VIEW_DB))
 	python3 scripts/check_lef.py --lef $@ --def $(VIEW_DEF) --blocked M1-M7 --strap-layers M8 M9
 
 # One extraction serves every corner.
-$(VIEW_WORK)/$(DESIGN).spef: $(VIEW_DB) flow/views.tcl
+$(VIEW_WORK)/$(DESIGN).spef: $(VIEW_DB) $(FLOW_DIR)/views.tcl
 	@mkdir -p $(@D)
-	$(call pnr,flow/views.tcl,views_spef,VIEW_SPEF=$@ IN_DB=$(VIEW_DB))
+	$(call pnr,$(FLOW_DIR)/views.tcl,views_spef,VIEW_SPEF=$@ IN_DB=$(VIEW_DB))
 
 $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_WORK)/$(DESIGN).spef
 	@mkdir -p $(@D)
@@ -386,30 +398,30 @@ $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_WORK)/$(DESIGN).spef
 # The source files keep each exception's reason. The resolved file of each mode is
 # written by the timer after reading the mode on the final layout at SS, so its port
 # budgets count from the reference pins that the constraints pick at that corner.
-$(VIEW_DIR)/sdc/constraints/%.sdc: constraints/%.sdc
+$(VIEW_DIR)/sdc/constraints/%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 VIEW_SDC_CORNER = ss
-$(VIEW_DIR)/sdc/$(DESIGN)_%.sdc: constraints/%.sdc $(sort $(wildcard constraints/*.sdc)) $(VIEW_DB) $(VIEW_WORK)/$(DESIGN).spef flow/views.tcl
+$(VIEW_DIR)/sdc/$(DESIGN)_%.sdc: $(SDC_DIR)/%.sdc $(sort $(wildcard $(SDC_DIR)/*.sdc)) $(VIEW_DB) $(VIEW_WORK)/$(DESIGN).spef $(FLOW_DIR)/views.tcl
 	@mkdir -p $(@D)
-	$(call pnr,flow/views.tcl,views_sdc_$*,VIEW_MODE=$(call upper,$*) VIEW_CORNER=$(call upper,$(VIEW_SDC_CORNER)) IN_DB=$(VIEW_DB) \
+	$(call pnr,$(FLOW_DIR)/views.tcl,views_sdc_$*,VIEW_MODE=$(call upper,$*) VIEW_CORNER=$(call upper,$(VIEW_SDC_CORNER)) IN_DB=$(VIEW_DB) \
 	  VIEW_PARASITICS=$(VIEW_WORK)/$(DESIGN).spef SDC_FILE=$< VIEW_SDC=$@)
 
 # The models read the mode without set_driving_cell, since the model writer counts the
 # clock port's driver into every arc.
-$(VIEW_WORK)/%_model.sdc: constraints/%.sdc $(sort $(wildcard constraints/*.sdc))
+$(VIEW_WORK)/%_model.sdc: $(SDC_DIR)/%.sdc $(sort $(wildcard $(SDC_DIR)/*.sdc))
 	@mkdir -p $(@D)
 	@grep -q '^set_driving_cell' $< || { echo "$<: no set_driving_cell line to take out"; exit 1; }
 	sed -e '/^set_driving_cell/d' $< > $@
-	@sourced=$$(sed -n 's/^source \(constraints\/[a-z_]*\.sdc\)$$/\1/p' $<); \
+	@sourced=$$(sed -n 's#^source \($(SDC_DIR)/[a-z_]*\.sdc\)$$#\1#p' $<); \
 	  if grep -n 'set_driving_cell' $@ $$sourced; then echo "$@: driving cells remain"; rm -f $@; exit 1; fi
 
 # $(1) mode, $(2) corner
 define view_model
-$(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DB) $(VIEW_WORK)/$(DESIGN).spef $(VIEW_WORK)/$(1)_model.sdc flow/views.tcl
+$(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DB) $(VIEW_WORK)/$(DESIGN).spef $(VIEW_WORK)/$(1)_model.sdc $(FLOW_DIR)/views.tcl
 	@mkdir -p $$(@D)
-	$$(call pnr,flow/views.tcl,views_$(1)_$(2),VIEW_MODE=$(call upper,$(1)) VIEW_CORNER=$(call upper,$(2)) IN_DB=$(VIEW_DB) \
+	$$(call pnr,$(FLOW_DIR)/views.tcl,views_$(1)_$(2),VIEW_MODE=$(call upper,$(1)) VIEW_CORNER=$(call upper,$(2)) IN_DB=$(VIEW_DB) \
 	  VIEW_PARASITICS=$(VIEW_WORK)/$(DESIGN).spef SDC_FILE=$(VIEW_WORK)/$(1)_model.sdc VIEW_LIB=$$@)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
@@ -473,7 +485,7 @@ $(SDF_DIR)/$(DESIGN)_%.sdf: $(SDF_DB) scripts/write_sdf.tcl $(CORNER_SETTINGS)
 	  || { tail -20 $(SDF_DIR)/sdf_$*.log; rm -f $@; exit 1; }
 	@grep '^sdf:' $(SDF_DIR)/sdf_$*.log
 
-$(SDF_DIR)/leaves.svh: $(SDF_DB) scripts/clock_leaves.tcl flow/settings.tcl
+$(SDF_DIR)/leaves.svh: $(SDF_DB) scripts/clock_leaves.tcl $(FLOW_DIR)/settings.tcl
 	@mkdir -p $(@D)
 	IN_DB=$(SDF_DB) OUT_LEAVES=$@ $(PNR) scripts/clock_leaves.tcl > $(SDF_DIR)/leaves.log 2>&1 \
 	  || { tail -20 $(SDF_DIR)/leaves.log; rm -f $@; exit 1; }
@@ -483,3 +495,6 @@ include tools/switch_sdf.mk
 
 # REVISION 2
 include eco/eco.mk
+
+# 1.2 GHZ SPEED GRADE
+include fast/fast.mk

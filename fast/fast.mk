@@ -1,0 +1,38 @@
+# 1.2 GHZ SPEED GRADE
+# The grade is release 1.0 with revision 2's patch and then fast/grade.patch applied to a
+# copy of the RTL, model, bench, constraints, flow scripts and design description under
+# build/fast/src. Release 1.0's own files stay as they are, so that it rebuilds to its
+# released DEF. Sign-off reads the grade through signoff/corr_slice_fast.toml.
+FAST_BUILD = $(BUILD_DIR)/fast
+FAST_SRC = $(FAST_BUILD)/src
+FAST_RUN = $(abspath $(FAST_BUILD))/$(DESIGN)
+FAST_PATCH = fast/grade.patch
+FAST_COPIED = rtl model tb constraints flow design.json
+
+.PHONY: fast_src
+
+# The copy's own paths are moved under build/fast/src, since the constraints and the flow
+# scripts name each other from the project's root. The copy is rewritten only where its
+# content changes, so that the stages behind it keep their stamps.
+fast_src:
+	@rm -rf $(FAST_BUILD)/src.new && mkdir -p $(FAST_BUILD)/src.new $(FAST_SRC)
+	@cp -r $(FAST_COPIED) $(FAST_BUILD)/src.new/
+	@patch -p1 -s --no-backup-if-mismatch -d $(FAST_BUILD)/src.new < $(REV2_PATCH) || { echo "fast_src: $(REV2_PATCH) does not apply"; exit 1; }
+	@patch -p1 -s --no-backup-if-mismatch -d $(FAST_BUILD)/src.new < $(FAST_PATCH) || { echo "fast_src: $(FAST_PATCH) does not apply"; exit 1; }
+	@sed -i -e 's#^source constraints/#source $(FAST_SRC)/constraints/#' $(FAST_BUILD)/src.new/constraints/*.sdc
+	@sed -i -e 's#\([ {"]\)constraints/#\1$(FAST_SRC)/constraints/#g' $(FAST_BUILD)/src.new/flow/*.tcl
+	@sed -i -e 's#"\(rtl\|model\|tb\|constraints\)/#"$(FAST_SRC)/\1/#' $(FAST_BUILD)/src.new/design.json
+	@if grep -n '^source constraints/' $(FAST_BUILD)/src.new/constraints/*.sdc; then echo "fast_src: a constraint file still names release 1.0's"; exit 1; fi
+	@rsync -rc --delete $(FAST_BUILD)/src.new/ $(FAST_SRC)/
+	@rm -rf $(FAST_BUILD)/src.new
+	@echo "fast_src: $(FAST_SRC) patched by $(REV2_PATCH) and $(FAST_PATCH)"
+
+# THE GRADE'S FLOW
+# Every target of the Makefile runs on the grade as fast_TARGET, for example fast_place,
+# fast_gds or fast_worst_paths. The RTL list is read once the copy exists.
+FAST_ARGS = BUILD_DIR=$(FAST_BUILD) RTL_INCLUDE_DIRS=$(FAST_SRC)/rtl FLOW_DIR=$(FAST_SRC)/flow \
+  SDC_DIR=$(FAST_SRC)/constraints SDC_FILE=$(FAST_SRC)/constraints/playback.sdc \
+  REALTIME_SDC=$(FAST_SRC)/constraints/realtime.sdc
+
+fast_%: fast_src
+	$(MAKE) --no-print-directory $* $(FAST_ARGS) RTL_SOURCES="$$(ls $(FAST_SRC)/rtl/*.v | sort | tr '\n' ' ')"
