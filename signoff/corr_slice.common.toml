@@ -1,18 +1,5 @@
-# Modes, ports, macros, scan and crossings of both releases, release 1.0
-# (corr_slice.toml) and revision 2 (corr_slice_rev2.toml)
-
-# MODES
-[[mode]]
-name = "PLAYBACK"
-sdc = ["constraints/playback.sdc"]
-
-[[mode]]
-name = "REALTIME"
-sdc = ["constraints/realtime.sdc"]
-
-[[mode]]
-name = "SHIFT"
-sdc = ["constraints/shift.sdc"]
+# Ports, macros, scan and crossings of release 1.0 (corr_slice.toml), revision 2
+# (corr_slice_rev2.toml) and the 1.2 GHz grade (corr_slice_fast.toml)
 
 # CLOCK, RESET AND SELECT PINS
 # These pins come from the same buffers as the data pins.

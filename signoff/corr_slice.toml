@@ -1,4 +1,4 @@
-include = ["signoff/corr_slice.limits.toml", "signoff/corr_slice.common.toml"]
+include = ["signoff/corr_slice.limits.toml", "signoff/corr_slice.common.toml", "signoff/corr_slice.modes.toml"]
 design = "design.json"
 
 [files]

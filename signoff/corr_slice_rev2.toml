@@ -1,5 +1,5 @@
 # Revision 2: release 1.0's layout with a metal-only ECO on its spare cells (eco/)
-include = ["signoff/corr_slice.limits.toml", "signoff/corr_slice.common.toml"]
+include = ["signoff/corr_slice.limits.toml", "signoff/corr_slice.common.toml", "signoff/corr_slice.modes.toml"]
 name = "corr_slice-rev2"
 design = "build/rev2/src/design.json"
 
