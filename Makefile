@@ -249,8 +249,11 @@ vt_share: $(if $(filter $(RUN_DIR)/%,$(VT_DB)),$(VT_DB))
 # Worst setup and hold paths of each mode and corner, as a table for the run records.
 # PATHS_SPEF_DIR may name a folder of SS.spef, TT.spef and FF.spef, such as sign-off's,
 # to time those parasitics in place of the router's extraction.
+# PATHS_TIMING_HOOK sets the timer as sign-off times, for these scripts and the ECO's.
 PATHS_DB ?= $(RUN_DIR)/6_final.odb
 PATHS_SPEF_DIR ?=
+PATHS_TIMING_HOOK ?= tools/path_timing.tcl
+export PATHS_TIMING_HOOK
 worst_paths: $(if $(filter $(RUN_DIR)/%,$(PATHS_DB)),$(PATHS_DB))
 	$(call check,scripts/worst_paths.tcl,worst_paths,CHECK_DB=$(PATHS_DB) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR))
 

@@ -40,6 +40,9 @@ if {[info exists ::env(PATHS_CORNER)]} {
   extract_wires
   set ::clock_tree_built 1
   read_sdc $::env(PATHS_SDC)
+  if {[info exists ::env(PATHS_TIMING_HOOK)] && $::env(PATHS_TIMING_HOOK) ne ""} {
+    source $::env(PATHS_TIMING_HOOK)
+  }
 
   set handle [open $::env(PATHS_FILE) w]
   foreach {pin_name label} $eco_endpoints {

@@ -49,6 +49,9 @@ if {[info exists ::env(PATHS_CORNER)]} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(PATHS_SDC)
+  if {[info exists ::env(PATHS_TIMING_HOOK)] && $::env(PATHS_TIMING_HOOK) ne ""} {
+    source $::env(PATHS_TIMING_HOOK)
+  }
 
   # CLASSES
   # Classes go by the kind of start and end. A clock gating check on a gate of the clock
