@@ -10,6 +10,7 @@ SIM_RVT_MODELS = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v))
 SIM_MACROS = $(abspath $(wildcard macros/*.v))
 SIM_RTL = $(abspath $(RTL_SOURCES))
 SIM_INCLUDE_DIRS = $(abspath tests/common)
+SIM_MODEL ?= model/corr_model.sv
 
 .PHONY: sims switch_sims switch_sim_rtl switch_sim_netlist reset_sim_rtl reset_sim_netlist
 .PHONY: unit_sims unit_sim_correlator unit_sim_decimator unit_sim_sram
@@ -29,7 +30,7 @@ define simulate
 	  > $(SIM_DIR)/$(1)/cells_$$vt.v; done
 	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) \
 	  $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v $(SIM_DIR)/$(1)/cells_L.v $(SIM_DIR)/$(1)/cells_SL.v \
-	  $(filter-out $(4),$(SIM_MACROS)) $(4) $(abspath model/corr_model.sv) $(abspath $(3)) > $(SIM_DIR)/$(1)/files.f
+	  $(filter-out $(4),$(SIM_MACROS)) $(4) $(abspath $(SIM_MODEL)) $(abspath $(3)) > $(SIM_DIR)/$(1)/files.f
 	@echo "$(1): $(SIM_DIR)/$(1)/sim.log"
 	@status=0; cd $(SIM_DIR)/$(1) && timeout $(SIM_TIMEOUT_S) $(POPPY_SIM) -f files.f --top $(2) --seed $(SIM_SEED) \
 	  $(6) $(SIM_PLUSARGS) > sim.log 2>&1 || status=$$?; \

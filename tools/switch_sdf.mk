@@ -35,7 +35,7 @@ $(SDF_DIR)/files.f: $(SIM_RVT_MODELS) $(SIM_MACROS) FORCE
 	  > $(SDF_DIR)/cells_$$vt.v; done
 	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDE_DIRS) $(abspath $(SDF_DIR))) \
 	  $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v $(abspath $(SDF_DIR))/cells_L.v $(abspath $(SDF_DIR))/cells_SL.v \
-	  $(SIM_MACROS) $(abspath $(SDF_NETLIST)) $(abspath model/corr_model.sv tests/switch/switch_tb.sv \
+	  $(SIM_MACROS) $(abspath $(SDF_NETLIST)) $(abspath $(SIM_MODEL) tests/switch/switch_tb.sv \
 	  tests/switch_sdf/switch_sdf_probe.sv) > $@
 
 # Every run writes its log, pass or fail, and the table judges them all.
