@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # Each corner and mode is timed in a session of its own, since a generated clock's
 # latency mixes corners when several are loaded. The first session starts the others
 # and writes the report.
-set figure_modes {PLAYBACK constraints/playback.sdc clk_a REALTIME constraints/realtime.sdc clk_b}
+# SDC_DIR may name another release's constraints
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "constraints"}]
+set figure_modes [list PLAYBACK $sdc_dir/playback.sdc clk_a REALTIME $sdc_dir/realtime.sdc clk_b]
 set figure_corners {SS TT FF}
 set limited_corner SS
 

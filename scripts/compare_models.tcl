@@ -40,7 +40,8 @@ if {[info exists ::env(COMPARE_SIDE)]} {
       read_sdc $resolved_sdc
     } else {
       set ::clock_tree_built 1
-      set source_sdc constraints/[string tolower $mode].sdc
+      set sdc_dir [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "constraints"}]
+      set source_sdc $sdc_dir/[string tolower $mode].sdc
       read_sdc $source_sdc
       read_spef $parasitics
       read_sdc $source_sdc

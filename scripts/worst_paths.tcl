@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Each mode and corner is timed in a session of its own, as sign-off does. Setup is
 # judged at SS, hold at FF, and TT shows both.
-set path_modes {PLAYBACK constraints/playback.sdc REALTIME constraints/realtime.sdc SHIFT constraints/shift.sdc}
+# SDC_DIR may name another release's constraints
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne "" ? $::env(SDC_DIR) : "constraints"}]
+set path_modes [list PLAYBACK $sdc_dir/playback.sdc REALTIME $sdc_dir/realtime.sdc SHIFT $sdc_dir/shift.sdc]
 set path_checks {max SS max TT min TT min FF}
 set path_classes {
   reg_reg   {register to register}

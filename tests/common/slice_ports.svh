@@ -62,8 +62,14 @@
   );
 
   // SAMPLE CLOCKS
-  // clk_b has 977 and 976 ps halves.
-  always #0.5 clk_a = ~clk_a;
+  // clk_b has 977 and 976 ps halves. +clk_a_half_ns sets clk_a's half period, 0.416 ns
+  // for the 1.2 GHz grade.
+  real clk_a_half_ns = 0.5;
+
+  initial begin
+    void'($value$plusargs("clk_a_half_ns=%f", clk_a_half_ns));
+    forever #(clk_a_half_ns) clk_a = ~clk_a;
+  end
 
   task automatic drive_clk_b(real phase);
     #(phase);

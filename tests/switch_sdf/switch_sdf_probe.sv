@@ -89,6 +89,8 @@ module switch_sdf_probe;
   // the shortest phase that it sees from steady clk_a, unless +strict_limit is given.
   real half_period_ps = 500.0;
   bit strict_limit = 0;
+  // With +phase_floor_ps, a pin's own steady phases must not be shorter than this either.
+  real phase_floor_ps = 0.0;
   // Rounding of the delays to the time step
   real tolerance_ps = 0.1;
   // An annotated netlist puts the mux output at least this far behind clk_a.
@@ -107,6 +109,7 @@ module switch_sdf_probe;
     void'($value$plusargs("corner=%s", corner));
     void'($value$plusargs("half_period_ps=%f", half_period_ps));
     strict_limit = $test$plusargs("strict_limit");
+    void'($value$plusargs("phase_floor_ps=%f", phase_floor_ps));
     $sdf_annotate(sdf_file, switch_tb.dut);
   end
 
@@ -219,6 +222,9 @@ module switch_sdf_probe;
                          POINT_NAMES[point], WINDOW_NAMES[w], high, low, limit));
       end
       $display("FIGURE limit %s %s %0.2f", corner, POINT_NAMES[point], limit);
+      if (phase_floor_ps > 0.0 && limit < phase_floor_ps - tolerance_ps)
+        fail($sformatf("steady clk_a at %s has a %0.2f ps phase, under the floor of %0.2f ps",
+                       POINT_NAMES[point], limit, phase_floor_ps));
 
       for (int w = 1; w < 3; w++) begin
         measure(point, -1, enable_fall[w] - handover_margin, enable_rise[w] + handover_margin, high, low, count);
