@@ -17,6 +17,7 @@ RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
 RTL_INCLUDE_DIRS ?= rtl
 FLOW_DIR ?= flow
 SDC_DIR ?= constraints
+export SDC_DIR
 SDC_FILE ?= constraints/playback.sdc
 REALTIME_SDC ?= constraints/realtime.sdc
 SCAN_SWAP := $(wildcard $(FLOW_DIR)/scan_swap.tcl)
@@ -44,7 +45,11 @@ SYNTH_EFFORT ?= medium
 export DESIGN RUN_DIR THREADS LAGS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS SDC_FILE
 export RTL_SOURCES RTL_INCLUDE_DIRS SYNTH_DONT_USE SYNTH_EFFORT
 
-FLOW_SETTINGS = $(FLOW_DIR)/settings.tcl tools/tools.mk $(SDC_FILE) $(SLOW_LIBS) $(MACRO_LIBS)
+# TIMING_HOOK may name a script with the timer's own settings, which a flow reads after
+# its constraints.
+TIMING_HOOK ?=
+export TIMING_HOOK
+FLOW_SETTINGS = $(FLOW_DIR)/settings.tcl tools/tools.mk $(TIMING_HOOK) $(SDC_FILE) $(SLOW_LIBS) $(MACRO_LIBS)
 # From the clock tree on, stages time both corners, and the mode SDC sources the others.
 CORNER_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS) $(sort $(wildcard $(SDC_DIR)/*.sdc)) $(EXTRACT_HOOK)
 

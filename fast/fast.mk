@@ -32,7 +32,29 @@ fast_src:
 # fast_gds or fast_worst_paths. The RTL list is read once the copy exists.
 FAST_ARGS = BUILD_DIR=$(FAST_BUILD) RTL_INCLUDE_DIRS=$(FAST_SRC)/rtl FLOW_DIR=$(FAST_SRC)/flow \
   SDC_DIR=$(FAST_SRC)/constraints SDC_FILE=$(FAST_SRC)/constraints/playback.sdc \
-  REALTIME_SDC=$(FAST_SRC)/constraints/realtime.sdc
+  REALTIME_SDC=$(FAST_SRC)/constraints/realtime.sdc TIMING_HOOK=$(PATHS_TIMING_HOOK)
 
 fast_%: fast_src
 	$(MAKE) --no-print-directory $* $(FAST_ARGS) RTL_SOURCES="$$(ls $(FAST_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
+# OWN CHECKS ON THE GRADE
+# The project's simulations run clk_a at 416 ps halves and hold the delay-free clk_core
+# pulses to 416 ps. With the layout's delays each pin is held to its own steady clk_a
+# phases, which must be 408 ps or more.
+FAST_SIM_ARGS = SIM_MODEL=$(FAST_SRC)/model/corr_model.sv SIM_PLUSARGS="+clk_a_half_ns=0.416 +pulse_limit_ps=416" \
+  SWITCH_SDF_PLUSARGS="+clk_a_half_ns=0.416 +half_period_ps=416 +phase_floor_ps=408"
+
+.PHONY: fast_checks fast_signoff
+fast_checks: fast_src
+	@status=0; for target in $(OWN_CHECKS) equiv scan_shift; do \
+	  $(MAKE) --no-print-directory fast_$$target $(FAST_SIM_ARGS) || { echo "own check $$target on the grade failed"; status=1; }; \
+	  done; exit $$status
+
+# Rebuilds the grade from its sources, writes its views and their sums, runs the own
+# checks and the whole sign-off of signoff/corr_slice_fast.toml.
+fast_signoff: fast_gds
+	$(MAKE) --no-print-directory fast_views
+	$(MAKE) --no-print-directory fast_handoff_sums
+	@status=0; $(MAKE) --no-print-directory fast_checks || status=1; \
+	  $(SIGNOFF) run signoff/$(DESIGN)_fast.toml -j $(THREADS) || status=1; \
+	  exit $$status
