@@ -53,7 +53,10 @@ def main():
     if missing:
         sys.exit(f"cells without layout: {missing}")
 
-    layout.write(args.out)
+    # Zero header dates, so that a rebuild writes the same bytes
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"{args.out}: top cell {top.name}, {len(used)} cells, {top.bbox().width() * layout.dbu:.3f} x {top.bbox().height() * layout.dbu:.3f} um")
 
 
