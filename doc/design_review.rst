@@ -296,3 +296,108 @@ release 1.1: the sweep now checks the handshake at every edge, and the fault
 netlist the sweep loads a new random start state into every flip-flop before
 every eighth case (90 start states over the 690 cases), not before each case,
 since a load costs about 25 s of simulation against about 1 s a case.
+
+1.2 GHz speed grade
+-------------------
+
+The grade's plan was read from the requirements and the plan alone before any
+RTL change, once for the data path and control and once for clocks, ports and
+power. G1 to G3 came with the plan. G4 to G10 come from the two readings, which
+worked their cases with the kit's Liberty in small timer sessions of their own,
+not on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``lag_ready`` falls in the cycle that offers a word. An output register
+       loaded from a registered ready loses that word or sends one twice, and
+       offering a word every second cycle halves the throughput.
+     - high
+     - ``lag_ready`` stays the last select of the output register's load. Its
+       path is closed in placement and by Vt if the trial shows it failing.
+     - the locked bench's ``stalls`` and ``overrun`` runs at 0.832 ns; the
+       ``lag_ready`` class of the trial table (run 016) and the grade's
+       sign-off slack
+   * - G2
+     - The plan's path list left out the bank read data into the low-half
+       add (``write_low[15]`` and ``write_carry``, about -61 and -34 ps when
+       scaled from release 1.0), and gave only five paths a class.
+     - medium
+     - Every failing endpoint of the trial placement is counted by class
+       before the change set is fixed. The read data class had none, so no
+       read register was added.
+     - trial table, run 016
+   * - G3
+     - The tree's duty-cycle distortion does not scale with the period, so a
+       literal 416 ps floor fails on a steady ``clk_a`` with layout delays.
+     - medium
+     - Delay-free runs hold every pulse to 416 ps. With layout delays each
+       pin is held to its own steady ``clk_a`` phases, which must be 408 ps
+       or more (``+phase_floor_ps=408`` of the delayed switch probe).
+     - ``make fast_switch_sims`` and ``make fast_switch_sdf``
+   * - G4
+     - A register ahead of each bank macro only moves the endpoint: the 21
+       cells from ``write_negative`` stay in one cycle and end at a flop whose
+       setup is close to the macro's 50 ps, so the path still fails.
+     - high
+     - The 24-bit high half of the bank sum is added in two stages of twelve
+       bits, and the macro write follows the second. The drain's done flag
+       waits one cycle more, so it still comes after the last write.
+     - bank write class of the trial table against the grade's placement,
+       run 016; the locked bench on the grade's RTL and netlists
+   * - G5
+     - The split-accumulator fallback that passes only an unsigned carry to
+       the high byte loses the sign of negative terms (128 terms of -1 dump
+       as +32640), and drops a carry still pending at the dump.
+     - medium
+     - Not used: the trial table had no failing accumulator endpoint. If it
+       is ever needed, the high byte takes a signed carry and the directed
+       cases above go into its test.
+     - trial table, run 016
+   * - G6
+     - A bank read-data register on the bus shared by the add and the
+       readout puts three words in flight when ``lag_ready`` falls, one more
+       than the skid buffer holds.
+     - medium
+     - No read-data register was added. If one is needed later it goes on
+       the add branch only.
+     - trial table, run 016
+   * - G7
+     - Registers that feed the macro's write pins directly meet the macro's
+       typical-only 50 ps hold at FF with about -13 ps at zero skew.
+     - low
+     - The flow repairs hold at SS and FF in every mode after the tree and
+       after routing, as it already did for ``write_low`` in release 1.0.
+     - sign-off ``slack`` on the grade, hold at FF in every mode
+   * - G8
+     - The reader's own mux and tree models gave a steady low phase of 398.5
+       to 405.1 ps at the flops, below the 408 ps floor, from the OR stage's
+       rise and fall imbalance.
+     - high
+     - Not reproduced on the design: release 1.0's extracted layout measured
+       498.2 ps at the mux output (SS) and 495.4 ps at the ye leaf (FF), a
+       distortion of 1.8 to 4.6 ps on the same mux and tree. The grade's
+       delayed switch runs check every measured pin against the floor.
+     - ``make fast_switch_sdf`` at SS and FF, eight ``clk_b`` phases
+   * - G9
+     - Counted from the clock pin, the port registers fail hold on ``smp_*``
+       and setup on ``lag_data`` once the tree's latency is added.
+     - high
+     - Not a fault of the grade's constraints: the port budgets count from
+       the registers' mean clock arrival, as sign-off's port check does, so
+       the tree's latency is not taken out of the budget.
+     - sign-off ``slack`` and port checks on the grade in every mode
+   * - G10
+     - With no LVT limit, the grade can leak up to about a third more than a
+       slice at the 25% SLVT ceiling while it meets every limit.
+     - medium
+     - The specification sets no leakage limit. Leakage at SS and TT is
+       reported for both parts with their RVT, LVT and SLVT counts.
+     - the grade's release run record and :doc:`integration`

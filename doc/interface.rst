@@ -602,6 +602,38 @@ and every register not named here are the same.
 
 Software tells the revisions apart by ``ID`` [15:8].
 
+1.2 GHz speed grade
+-------------------
+
+The grade has revision 2's function and registers and release 1.0's ports and
+pin plan. It differs only in timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 and revision 2
+     - 1.2 GHz grade
+   * - ``clk_a`` (PLAYBACK, and ``clk_a`` in REALTIME)
+     - 1.0 GHz (1000 ps)
+     - 1.2 GHz (833 ps)
+   * - ``smp_*`` and ``lag_ready`` input delay, PLAYBACK
+     - 400 ps
+     - 334 ps
+   * - ``lag_*`` output delay, PLAYBACK
+     - 450 ps
+     - 375 ps
+   * - Shortest ``clk_core`` pulse in a mode switch
+     - 500 ps
+     - 416 ps without delays; with the layout's delays each pin's own steady
+       ``clk_a`` phase, at least 408 ps
+   * - First word of a frame, from the end of the integration's last dump
+     - as given in `Frames`_
+     - one ``clk_core`` cycle later
+
+REALTIME on ``clk_b``, SHIFT, the register port and every latency counted
+in taken sample cycles are the same in both.
+
 Test mode
 ---------
 

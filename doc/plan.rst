@@ -696,3 +696,53 @@ sign-off's extraction (under 1 ps on the worst hold path of run 005) and the
 20 ps margin a trial of the stage added 1,035 ``BUFx2`` hold buffers to paths
 that already met hold, raising the worst hold slack at FF from 15.1 to 20.1 ps
 and the utilization from 63.6% to 64.1%.
+
+1.2 GHz speed grade
+-------------------
+
+The grade runs PLAYBACK, and ``clk_a`` in REALTIME, at 833 ps at SS. REALTIME
+on ``clk_b``, SHIFT and ``clk_cfg`` are as in release 1.0. The grade has
+revision 2's function (``ID`` [15:8] reads 2) and takes release 1.0's place
+in the row, so its outline, ports, pin plan, macros and their places, and the
+M8 and M9 supply straps are release 1.0's. Its sources are release 1.0's with
+``eco/rev2.patch`` and then ``fast/grade.patch`` applied to a copy, so the
+grade's whole change set is one diff. Release 1.0's own files stay as they are
+and still rebuild to its released DEF.
+
+Budgets at 833 ps
+   The input delay of 334 ps (40%) on ``smp_*`` and ``lag_ready`` leaves
+   469 ps after the 30 ps uncertainty, and that is also what ``lag_ready``
+   has to reach the 65 output registers' load selects. The output delay of
+   375 ps (45%) leaves 428 ps for clock-to-output and wire. Every crossing
+   and asynchronous input is bounded at 833 ps. Port budgets still count
+   from the registers' mean clock arrival. The grid is checked with 3.6 mW
+   for each macro, the 3 mW of release 1.0 scaled with the clock.
+
+Trial and change set
+   Release 1.0's RTL with revision 2's patch was synthesized and placed at
+   833 ps before any change, and every failing setup endpoint was counted by
+   class (run 016). Only the bank write class failed, on the 21-cell add from
+   ``write_negative`` to the macro's ``wdata_in``. The grade therefore makes
+   one RTL change. The 24-bit high half of a bank sum is added twelve bits
+   per cycle over two stages, so the read-modify-write has four stages
+   (read, low half, high half bits 16 to 27, bits 28 to 39 with the write),
+   and the drain's done flag comes four cycles after the last drain read
+   instead of three. No stage is added between the history read and a
+   product register, so group 3 still takes 6 cycles.
+
+Clock pulses
+   A steady ``clk_a`` has 416 ps halves in the simulations (period 832 ps,
+   so the half period is a whole number of picoseconds). The delay-free mode
+   switch holds every ``clk_core`` pulse to 416 ps. With the layout's delays
+   each measured pin is held to its own steady ``clk_a`` phases, and those
+   must be 408 ps or more.
+
+Vt and leakage
+   SLVT stays at 25% of instances or less. LVT has no limit, so leakage at SS
+   and TT is reported for both parts with their RVT, LVT and SLVT counts.
+
+Flow
+   The grade's flow is release 1.0's, with one setting more: the timer
+   times the inputs of a gate one by one, as sign-off does (run 015). The
+   router's extraction still reads about 7 ps more load than sign-off's on
+   the worst path, so the flow repairs with that much to spare.
