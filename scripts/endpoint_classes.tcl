@@ -50,6 +50,9 @@ read_db $::env(CHECK_DB)
 # A layout with its clock tree is timed with propagated clocks.
 set ::clock_tree_built [expr {[info exists ::env(CLASS_TREE)] && $::env(CLASS_TREE) eq "1"}]
 read_sdc $::env(CLASS_SDC)
+if {[info exists ::env(PATHS_TIMING_HOOK)] && $::env(PATHS_TIMING_HOOK) ne ""} {
+  source $::env(PATHS_TIMING_HOOK)
+}
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CLASS_ROUTED)] && $::env(CLASS_ROUTED) eq "1"} {
   extract_wires
@@ -57,10 +60,12 @@ if {[info exists ::env(CLASS_ROUTED)] && $::env(CLASS_ROUTED) eq "1"} {
   estimate_parasitics -placement
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+# CLASS_SLACK_MAX, in ps, counts the endpoints within a margin as well
+set slack_max [expr {[info exists ::env(CLASS_SLACK_MAX)] && $::env(CLASS_SLACK_MAX) ne "" ? $::env(CLASS_SLACK_MAX) : 0}]
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
 if {![llength $ends]} {
   set worst [sta::worst_slack -max]
-  if {$worst eq "" || $worst < 0} {
+  if {$worst eq "" || $worst < $slack_max} {
     error "no failing endpoint found, but the worst slack reads '$worst'"
   }
 }
@@ -107,8 +112,8 @@ foreach path_end $ends {
 
 # REPORT
 set handle [open $::env(CHECK_REPORT) w]
-puts $handle [format "failing setup endpoints at SS by class, %s, %s" [file tail $::env(CHECK_DB)] [file tail $::env(CLASS_SDC)]]
-puts $handle [format "%-14s %-40s %8s %10s %6s  %s" class description failing worst_ps cells "worst path"]
+puts $handle [format "setup endpoints at SS under %s ps of slack by class, %s, %s" $slack_max [file tail $::env(CHECK_DB)] [file tail $::env(CLASS_SDC)]]
+puts $handle [format "%-14s %-40s %8s %10s %6s  %s" class description endpoints worst_ps cells "worst path"]
 set total 0
 foreach {class label} $endpoint_classes {
   set entry [dict get $table $class]
@@ -118,7 +123,7 @@ foreach {class label} $endpoint_classes {
   puts $handle [format "%-14s %-40s %8d %10s %6s  %s" $class $label [dict get $entry count] $worst \
     [expr {[dict get $entry count] ? [dict get $entry cells] : "--"}] $path]
 }
-puts $handle [format "total failing endpoints %d, worst %.1f ps, TNS %.1f ps" $total \
+puts $handle [format "total endpoints %d, worst %.1f ps, TNS %.1f ps" $total \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
 close $handle
 exit 0
