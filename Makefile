@@ -268,8 +268,9 @@ worst_paths: $(if $(filter $(RUN_DIR)/%,$(PATHS_DB)),$(PATHS_DB))
 CLASS_DB ?= $(RUN_DIR)/3_3_place_dp.odb
 CLASS_TREE ?= 0
 CLASS_ROUTED ?= 0
+CLASS_SLACK_MAX ?= 0
 endpoint_classes: $(if $(filter $(RUN_DIR)/%,$(CLASS_DB)),$(CLASS_DB))
-	$(call check,scripts/endpoint_classes.tcl,endpoint_classes,CHECK_DB=$(CLASS_DB) CLASS_SDC=$(SDC_FILE) CLASS_TREE=$(CLASS_TREE) CLASS_ROUTED=$(CLASS_ROUTED))
+	$(call check,scripts/endpoint_classes.tcl,endpoint_classes,CHECK_DB=$(CLASS_DB) CLASS_SDC=$(SDC_FILE) CLASS_TREE=$(CLASS_TREE) CLASS_ROUTED=$(CLASS_ROUTED) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX))
 
 # FAULTS
 # Plants a fault from tests/faults in a database, in place, for the sign-off's fault entries.
@@ -321,18 +322,19 @@ FORCE:
 # The function checks of both releases, the flow through placement with its checks,
 # equivalence of the stitched netlist with the RTL, the early sign-off on the placed DEF and
 # the floorplan check.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= ci_function ci_rev2_function ci_flow equiv ci_early check_floorplan
+CI_STEPS ?= ci_function ci_rev2_function ci_flow equiv ci_early check_floorplan fast_ci_function fast_ci_flow fast_equiv fast_ci_early fast_check_floorplan
 
-.PHONY: ci ci_function ci_early check-tools signoff
+.PHONY: ci ci_function ci_early check-tools signoff release_signoff
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 ci_function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/function
 
 ci_early: $(RUN_DIR)/3_3_place_dp.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_place.def -j $(THREADS) --out $(BUILD_DIR)/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/3_place.def -j $(THREADS) --out $(BUILD_DIR)/signoff/early
 
 check-tools:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(SIGNOFF) $(OPENROAD) $(TCLSH); do \
@@ -340,10 +342,17 @@ check-tools:
 	@$(KLAYOUT_PYTHON) -c 'import klayout.db' || { echo "KLayout's Python module is missing"; exit 1; }
 
 # SIGN-OFF
-# Rebuilds the layout and the views from the sources, runs the project's own scripts and
-# the whole sign-off. Every script runs even when one fails, and any failure fails the target.
+# Release 1.0, revision 2 and the 1.2 GHz grade, each rebuilt from its sources with its
+# views, own scripts and whole sign-off. Every part runs even when one fails, and any
+# failure fails the target.
+signoff:
+	@status=0; for target in release_signoff rev2_signoff fast_signoff; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; exit $$status
+
+# Release 1.0: the layout and the views from the sources, the project's own scripts and
+# the whole sign-off. Every script runs even when one fails.
 OWN_CHECKS = clock_figures vt_share check_floorplan check_floorplan_routed worst_paths compare_models sims latency reset_sweep switch_sdf
-signoff: gds
+release_signoff: gds
 	$(MAKE) views handoff_sums
 	@status=0; for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; done; \

@@ -23,6 +23,8 @@ fast_src:
 	@sed -i -e 's#\([ {"]\)constraints/#\1$(FAST_SRC)/constraints/#g' $(FAST_BUILD)/src.new/flow/*.tcl
 	@sed -i -e 's#"\(rtl\|model\|tb\|constraints\)/#"$(FAST_SRC)/\1/#' $(FAST_BUILD)/src.new/design.json
 	@if grep -n '^source constraints/' $(FAST_BUILD)/src.new/constraints/*.sdc; then echo "fast_src: a constraint file still names release 1.0's"; exit 1; fi
+	@sed -e 's# +period_ns=0.832"#"#' -e 's#"\(period\|target\)_ns": 0.833#"\1_ns": 1.0#' \
+	  $(FAST_BUILD)/src.new/design.json > $(FAST_BUILD)/src.new/design_1ns.json
 	@rsync -rc --delete $(FAST_BUILD)/src.new/ $(FAST_SRC)/
 	@rm -rf $(FAST_BUILD)/src.new
 	@echo "fast_src: $(FAST_SRC) patched by $(REV2_PATCH) and $(FAST_PATCH)"
@@ -32,7 +34,8 @@ fast_src:
 # fast_gds or fast_worst_paths. The RTL list is read once the copy exists.
 FAST_ARGS = BUILD_DIR=$(FAST_BUILD) RTL_INCLUDE_DIRS=$(FAST_SRC)/rtl FLOW_DIR=$(FAST_SRC)/flow \
   SDC_DIR=$(FAST_SRC)/constraints SDC_FILE=$(FAST_SRC)/constraints/playback.sdc \
-  REALTIME_SDC=$(FAST_SRC)/constraints/realtime.sdc TIMING_HOOK=$(PATHS_TIMING_HOOK)
+  REALTIME_SDC=$(FAST_SRC)/constraints/realtime.sdc TIMING_HOOK=$(PATHS_TIMING_HOOK) \
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_fast.toml CI_FUNCTION_CHECKS=lock,design,bench
 
 fast_%: fast_src
 	$(MAKE) --no-print-directory $* $(FAST_ARGS) RTL_SOURCES="$$(ls $(FAST_SRC)/rtl/*.v | sort | tr '\n' ' ')"
@@ -46,15 +49,32 @@ FAST_SIM_ARGS = SIM_MODEL=$(FAST_SRC)/model/corr_model.sv SIM_PLUSARGS="+clk_a_h
 
 .PHONY: fast_checks fast_signoff
 fast_checks: fast_src
-	@status=0; for target in $(OWN_CHECKS) equiv scan_shift; do \
+	@status=0; for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory fast_$$target $(FAST_SIM_ARGS) || { echo "own check $$target on the grade failed"; status=1; }; \
-	  done; exit $$status
+	  done; \
+	  $(MAKE) --no-print-directory fast_equiv fast_scan_shift EQUIV_DB=$(FAST_RUN)/6_final.odb || { echo "own check equiv scan_shift on the grade failed"; status=1; }; \
+	  exit $$status
 
 # Rebuilds the grade from its sources, writes its views and their sums, runs the own
-# checks and the whole sign-off of signoff/corr_slice_fast.toml.
-fast_signoff: fast_gds
+# checks and the whole sign-off of signoff/corr_slice_fast.toml, whose frozen pins are
+# held to release 1.0's final DEF.
+fast_signoff: fast_gds $(RUN_DIR)/final.def
 	$(MAKE) --no-print-directory fast_views
 	$(MAKE) --no-print-directory fast_handoff_sums
 	@status=0; $(MAKE) --no-print-directory fast_checks || status=1; \
 	  $(SIGNOFF) run signoff/$(DESIGN)_fast.toml -j $(THREADS) || status=1; \
 	  exit $$status
+
+# COMMITTED VIEWS
+# The grade's SS and FF models are committed beside release 1.0's, under their own names.
+FAST_COMMITTED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
+.PHONY: fast_views_commit
+fast_views_commit: fast_views
+	@for file in $(FAST_COMMITTED_MODELS); do cp $(FAST_RUN)/views/$$file views/$(DESIGN)_fast_$${file#$(DESIGN)_}; \
+	  echo "views/$(DESIGN)_fast_$${file#$(DESIGN)_}"; done
+
+# PICTURE
+# The grade's final layout, drawn as release 1.0's is.
+doc/images/layout_fast.png: fast_src
+	$(MAKE) --no-print-directory $(FAST_RUN)/final.png $(FAST_ARGS)
+	convert $(FAST_RUN)/final.png -resize 1200x -colors 64 $@
