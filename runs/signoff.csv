@@ -31,3 +31,19 @@ corr_slice-rev2,setup_slack_ns,0.062428
 corr_slice-rev2,synth_cells,47291
 corr_slice-rev2,timed_endpoints,63125
 corr_slice-rev2,wire_length_um,238494
+corr_slice_fast,bench_lags,64
+corr_slice_fast,bench_products_per_cycle,512
+corr_slice_fast,cell_area_um2,8888.77
+corr_slice_fast,core_area_um2,16275.8
+corr_slice_fast,die_area_um2,16670.6
+corr_slice_fast,excepted_endpoints,756
+corr_slice_fast,exceptions,30
+corr_slice_fast,hold_slack_ns,0.016694
+corr_slice_fast,max_delays_ns,0.833
+corr_slice_fast,period_ns,0.833
+corr_slice_fast,power_mw,109.381
+corr_slice_fast,products_per_lag_margin,0
+corr_slice_fast,setup_slack_ns,0.02837
+corr_slice_fast,synth_cells,51254
+corr_slice_fast,timed_endpoints,64298
+corr_slice_fast,wire_length_um,219038
