@@ -230,13 +230,15 @@ ci_flow: $(if $(filter $(RUN_DIR)/%,$(CI_DB)),$(CI_DB))
 	$(call check,$(FLOW_DIR)/ci_checks.tcl,ci_checks,IN_DB=$(CI_DB))
 
 CHECK_DB ?= $(RUN_DIR)/3_3_place_dp.odb
+# Items of the check that stand open in signoff/pending
+FLOORPLAN_OPEN ?=
 check_floorplan: $(if $(filter $(RUN_DIR)/%,$(CHECK_DB)),$(CHECK_DB))
-	$(call check,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CHECK_DB) SYNTH_RESULTS=$(RUN_DIR)/synth_results.txt)
+	$(call check,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CHECK_DB) SYNTH_RESULTS=$(RUN_DIR)/synth_results.txt FLOORPLAN_OPEN="$(FLOORPLAN_OPEN)")
 
 # The same check on the routed layout, with its own report beside the placed one.
 ROUTED_CHECK_DB ?= $(RUN_DIR)/6_final.odb
 check_floorplan_routed: $(if $(filter $(RUN_DIR)/%,$(ROUTED_CHECK_DB)),$(ROUTED_CHECK_DB))
-	$(call check,scripts/check_floorplan.tcl,check_floorplan_routed,CHECK_DB=$(ROUTED_CHECK_DB) CHECK_ROUTED=1 SYNTH_RESULTS=$(RUN_DIR)/synth_results.txt)
+	$(call check,scripts/check_floorplan.tcl,check_floorplan_routed,CHECK_DB=$(ROUTED_CHECK_DB) CHECK_ROUTED=1 SYNTH_RESULTS=$(RUN_DIR)/synth_results.txt FLOORPLAN_OPEN="$(FLOORPLAN_OPEN)")
 
 # Clock figures and the SLVT share of a layout, by default the final one. The limits can
 # be lowered to see the checks fail.

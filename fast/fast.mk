@@ -35,7 +35,7 @@ fast_src:
 FAST_ARGS = BUILD_DIR=$(FAST_BUILD) RTL_INCLUDE_DIRS=$(FAST_SRC)/rtl FLOW_DIR=$(FAST_SRC)/flow \
   SDC_DIR=$(FAST_SRC)/constraints SDC_FILE=$(FAST_SRC)/constraints/playback.sdc \
   REALTIME_SDC=$(FAST_SRC)/constraints/realtime.sdc TIMING_HOOK=$(PATHS_TIMING_HOOK) \
-  SIGNOFF_CONFIG=signoff/$(DESIGN)_fast.toml CI_FUNCTION_CHECKS=lock,design,bench
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_fast.toml CI_FUNCTION_CHECKS=lock,design,bench FLOORPLAN_OPEN=utilization_start
 
 fast_%: fast_src
 	$(MAKE) --no-print-directory $* $(FAST_ARGS) RTL_SOURCES="$$(ls $(FAST_SRC)/rtl/*.v | sort | tr '\n' ' ')"

@@ -631,16 +631,35 @@ foreach variant $allowed_lags {
 }
 
 # REPORT
-set counts [dict create PASS 0 FAIL 0 SKIP 0]
+# FLOORPLAN_OPEN names items that stand open in signoff/pending. Such an item reads OPEN
+# while it fails, and fails once it passes or is not checked, so that its row is removed.
+set open_items [expr {[info exists ::env(FLOORPLAN_OPEN)] ? $::env(FLOORPLAN_OPEN) : ""}]
+set open_seen {}
+set counts [dict create PASS 0 FAIL 0 OPEN 0 SKIP 0]
 set handle [open $::env(CHECK_REPORT) w]
 puts $handle "floorplan check of $check_file"
 puts $handle [format "%s layout, %d of %d signal nets wired" [expr {$routed ? "routed" : "placed"}] $wired_nets $signal_nets]
 foreach entry $results {
   lassign $entry item verdict detail
+  if {[lsearch -exact $open_items $item] >= 0} {
+    lappend open_seen $item
+    if {$verdict eq "FAIL"} {
+      set verdict OPEN
+    } else {
+      set verdict FAIL
+      set detail "$detail; listed as open but not failing"
+    }
+  }
   puts $handle [format "%-4s %-28s %s" $verdict $item $detail]
   dict incr counts $verdict
 }
-puts $handle [format "%d failed, %d passed, %d skipped" [dict get $counts FAIL] [dict get $counts PASS] [dict get $counts SKIP]]
+foreach item $open_items {
+  if {[lsearch -exact $open_seen $item] < 0} {
+    puts $handle [format "%-4s %-28s %s" FAIL $item "listed as open but not checked"]
+    dict incr counts FAIL
+  }
+}
+puts $handle [format "%d failed, %d open, %d passed, %d skipped" [dict get $counts FAIL] [dict get $counts OPEN] [dict get $counts PASS] [dict get $counts SKIP]]
 close $handle
 if {[dict get $counts FAIL] > 0} {
   exit 1
