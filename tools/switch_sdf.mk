@@ -7,6 +7,7 @@ SWITCH_SDF_SEEDS ?= $(SWITCH_SEEDS)
 SWITCH_SDF_RUNS = $(foreach corner,$(SDF_CORNERS),$(foreach seed,$(SWITCH_SDF_SEEDS),$(corner)_$(seed)))
 SWITCH_SDF_TIMEOUT_S ?= 1200
 SWITCH_SDF_PLUSARGS ?=
+SWITCH_SDF_TABLE_ARGS ?=
 sdf_mtm_ss = max
 sdf_mtm_ff = min
 
@@ -23,7 +24,7 @@ switch_sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(DESIGN)_$(corner).sdf) 
 	@rm -rf $(addprefix $(SDF_DIR)/run_,$(SWITCH_SDF_RUNS))
 	@$(MAKE) --no-print-directory -j $(THREADS) switch_sdf_runs
 	python3 scripts/switch_sdf_table.py $(SDF_DIR) --corners $(SDF_CORNERS) --seeds $(SWITCH_SDF_SEEDS) \
-	  --netlist $(abspath $(SDF_NETLIST)) --out $(SDF_DIR)/switch_sdf.txt
+	  --netlist $(abspath $(SDF_NETLIST)) --out $(SDF_DIR)/switch_sdf.txt $(SWITCH_SDF_TABLE_ARGS)
 
 switch_sdf_runs: $(addprefix $(SDF_DIR)/run_,$(addsuffix /sim.log,$(SWITCH_SDF_RUNS)))
 
