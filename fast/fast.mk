@@ -45,7 +45,8 @@ fast_%: fast_src
 # pulses to 416 ps. With the layout's delays each pin is held to its own steady clk_a
 # phases, which must be 408 ps or more.
 FAST_SIM_ARGS = SIM_MODEL=$(FAST_SRC)/model/corr_model.sv SIM_PLUSARGS="+clk_a_half_ns=0.416 +pulse_limit_ps=416" \
-  SWITCH_SDF_PLUSARGS="+clk_a_half_ns=0.416 +half_period_ps=416 +phase_floor_ps=408"
+  SWITCH_SDF_PLUSARGS="+clk_a_half_ns=0.416 +half_period_ps=416 +phase_floor_ps=408" \
+  SWITCH_SDF_TABLE_ARGS="--half-period-ps 416 --floor-ps 408"
 
 .PHONY: fast_checks fast_signoff
 fast_checks: fast_src

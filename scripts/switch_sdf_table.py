@@ -10,6 +10,8 @@ parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--seeds", nargs="+", required=True)
 parser.add_argument("--netlist", default="")
 parser.add_argument("--out", required=True)
+parser.add_argument("--half-period-ps", default="500", help="the shorter half period of the two sources")
+parser.add_argument("--floor-ps", default="", help="the least steady phase allowed at any pin, if any")
 args = parser.parse_args()
 
 POINTS = ["mux", "xw", "xe", "yw", "ye"]
@@ -85,7 +87,9 @@ def table(headers, rows):
 # REPORT
 out = [f"Mode switch with delays: {args.netlist or 'netlist'}", ""]
 out.append("Shortest clk_core high / low phase in ps at the mux output and at one register of each quadrant.")
-out.append("A pin is held to the shorter of 500 ps and its shortest phase from steady clk_a (the limit row).")
+out.append(f"A pin is held to the shorter of {args.half_period_ps} ps and its shortest phase from steady clk_a (the limit row).")
+if args.floor_ps:
+    out.append(f"Each pin's steady phases must be {args.floor_ps} ps or more.")
 for corner in args.corners:
     first = next((runs.get((corner, seed)) for seed in args.seeds if runs.get((corner, seed))), None)
     out += ["", f"{corner.upper()}", ""]
