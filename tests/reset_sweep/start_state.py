@@ -80,7 +80,7 @@ def trace_chains(instances, scan_flops):
         for pin in ("QN", "Y", "Q"):
             if pin in pins:
                 drivers[pins[pin]] = (cell, name, pins)
-    next_of = {}  # previous stage (flip-flop name or scan_in bit) -> (flip-flop, inversions between)
+    next_of = {}  # previous stage (flip-flop name or scan_in bit) -> (flip-flop, parity of the cells between)
     for cell, name, pins in instances:
         if name not in scan_flops:
             continue
@@ -103,7 +103,9 @@ def trace_chains(instances, scan_flops):
             if passing is None:
                 sys.exit(f"start_state.py: {driver_cell} {driver} stands on the chain into {name}")
             net = driver_pins[passing[0]]
-            inversions += passing[1]
+            # Keep a parity, not a count. An inverter pair on the path would otherwise give 2,
+            # which lands on the next cycle's bit of LOAD_INVERT.
+            inversions ^= passing[1]
         else:
             sys.exit(f"start_state.py: the chain into {name} passes more than 64 cells")
         if previous in next_of:
