@@ -37,8 +37,10 @@ FAST_ARGS = BUILD_DIR=$(FAST_BUILD) RTL_INCLUDE_DIRS=$(FAST_SRC)/rtl FLOW_DIR=$(
   REALTIME_SDC=$(FAST_SRC)/constraints/realtime.sdc TIMING_HOOK=$(PATHS_TIMING_HOOK) \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_fast.toml CI_FUNCTION_CHECKS=lock,design,bench FLOORPLAN_OPEN=utilization_start
 
+FAST_RTL_ARG = RTL_SOURCES="$$(ls $(FAST_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
 fast_%: fast_src
-	$(MAKE) --no-print-directory $* $(FAST_ARGS) RTL_SOURCES="$$(ls $(FAST_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+	$(MAKE) --no-print-directory $* $(FAST_ARGS) $(FAST_RTL_ARG)
 
 # OWN CHECKS ON THE GRADE
 # The project's simulations run clk_a at 416 ps halves and hold the delay-free clk_core
@@ -77,5 +79,5 @@ fast_views_commit: fast_views
 # PICTURE
 # The grade's final layout, drawn as release 1.0's is.
 doc/images/layout_fast.png: fast_src
-	$(MAKE) --no-print-directory $(FAST_RUN)/final.png $(FAST_ARGS)
+	$(MAKE) --no-print-directory $(FAST_RUN)/final.png $(FAST_ARGS) $(FAST_RTL_ARG)
 	convert $(FAST_RUN)/final.png -resize 1200x -colors 64 $@
