@@ -13,3 +13,6 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 012,2026-12-23,dc4e170,release run of revision 2 (signoff --release) in the clone of run 010,64,47291,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice-rev2 with the release bars (32 checks); release 1.1
 013,2026-12-23,6d23c78,make signoff as one command from a clean clone,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS (31 checks; 11 of 11 faults); own scripts pass; 74 min; final DEF and views equal to run 010's (GDS header dates aside); mutants: same five survivors
 014,2026-12-24,6913a22,make signoff then make rev2_signoff then the revision 2 release run in one clean clone,64,47294,8517,62.4,0.0,17.9,0,0,SIGNOFF PASS corr_slice (31 checks; own scripts pass; 91 min); SIGNOFF PASS corr_slice-rev2 (32; frozen 15/15; goals 11/11; 46 min); release run SIGNOFF PASS (32; 19 min); mutants 28/30 and 19/20; views equal to runs 010/011 (GDS header dates aside)
+015,2026-12-24,83c1779,timing correlation on release 1.0's final layout of run 014,64,47294,8517,55.5,0.0,17.4,0,0,path script PLAYBACK SS 45.8 ps as released and 55.5 ps with gate inputs timed one by one (sign-off 62.4); 62.3 ps on sign-off's parasitics; the 7.0 ps left is the router's extraction
+016,2026-12-24,8ff2ff3,1.2 GHz grade trial: placement and global route at 833 ps before any RTL change,64,49041,8917,-28.1,-56.9,not run,0,not routed,placement at SS with the timing hook: 4 failing endpoints all bank write data into the macro (-44.3 ps and 5 without the hook); global route after repair +4.1 ps; SLVT 8.4%
+017,2026-12-24,80a4291,1.2 GHz grade routed with the bank high-half split and signed off,64,51254,8889,28.4,0.0,16.7,0,0,SIGNOFF OPEN corr_slice_fast (26 passed; bench commits run at 0.832 ns and coverage mutants gatesim in signoff/pending); PLAYBACK SS +35.3 ps; IR 1.02%; power 109.4 mW; LEF equal to release 1.0's; first attempt void (build rebuilt under it)

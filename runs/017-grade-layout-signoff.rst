@@ -1,0 +1,134 @@
+Run 017: the 1.2 GHz grade's layout and sign-off
+=================================================
+
+With the bank's high-half add split over two stages (commit ae9684d), ``make
+fast_gds THREADS=8`` built the grade from synthesis to GDS in 7 min 36 s in the
+working build, ``make fast_views_commit`` and ``make fast_handoff_sums`` wrote its
+views, and ``signoff run signoff/corr_slice_fast.toml -j 8 --record`` judged it.
+
+The first sign-off and own checks of this build are void. While they ran, ``make
+doc/images/layout_fast.png`` called the grade's make without the grade's RTL list,
+which resynthesized release 1.0's RTL into the grade's build and rebuilt the layout
+under the running checks (a reset sweep then read ``ID`` revision 1 from the grade's
+netlist). The picture target was mended (commit 80a4291), the grade's build folder
+was emptied, and ``make fast_gds`` rebuilt it in 9 min 26 s. The rebuilt final DEF
+has the same sha256 as the first build's (``44a6a4e4...``), and the committed models
+and LEF came out unchanged. The sign-off below ran on the rebuilt layout at commit
+80a4291, and the own checks after it.
+
+Stages
+------
+
+Router figures at SS in PLAYBACK, with the timing hook of run 015:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold at FF (ps)
+     - REALTIME setup at SS (ps)
+     - Instances
+     - Utilization
+   * - placement
+     - +26.2
+     - 
+     - 
+     - 53,696
+     - 62.9%
+   * - clock tree, after repair
+     - +17.6
+     - +19.2
+     - +25.6
+     - 58,609
+     - 65.6%
+   * - global route, after repair (overflow 0)
+     - +12.2
+     - +20.0
+     - +25.2
+     - 59,250
+     - 66.0%
+   * - detailed route, extracted (0 router violations)
+     - +24.6
+     - +12.4
+     - +27.0
+     - 59,250
+     - 66.0%
+   * - ECO stage (115 cells added, 48 resized, 326 nets rerouted, 0 violations)
+     - +24.6
+     - +17.2
+     - +27.0
+     - 59,365
+     - 66.0%
+
+Sign-off
+--------
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        90 of 90 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rebuilt      7 of 7 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  bench        17 of 18 items passed
+          fail run/test=commits,seed=5,period_ns=0.832: BENCH FAIL: commits: the set taken
+          first did not run exactly one integration (at 3816.000 ns)
+    SIGNOFF OPEN corr_slice_fast (not signed off): 26 passed; open: bench, coverage,
+          mutants, gatesim; not applicable: antenna, levels, faults, record
+
+Every other check passed: lock, size, structure, design, grid, placement, crossings,
+lvs, electrical, parasitics, corners, macros, routing, rtl, equiv, power, clocks,
+constrained, exceptions, sdc, drc and goals. The frozen check holds the outline,
+ports, pins, pin order and M8, M9 and V8 to release 1.0's final DEF, and the grade's
+LEF equals release 1.0's byte for byte (``[[rebuilt]]``). Sign-off's figures are in
+``runs/signoff.csv`` under ``corr_slice_fast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Sign-off
+     - Path script, router's extraction
+     - Flow's final report
+   * - PLAYBACK setup
+     - +35.3 ps
+     - +24.6 ps (product register)
+     - +24.6 ps
+   * - REALTIME setup
+     - +28.4 ps
+     - +27.0 ps (clock mux enable, half cycle)
+     - +27.0 ps
+   * - Hold at FF, all modes
+     - +16.7 ps
+     - +17.2 ps
+     - +17.2 ps
+
+The flow and the path script agree. They read PLAYBACK 10.7 ps below sign-off on
+this layout, against 7.0 ps on release 1.0's (run 015), from the router's
+extraction, which keeps the flow's repair on the safe side.
+
+The failing run
+---------------
+
+The locked bench's ``commits`` run fails on the RTL and on both netlists. A probe of
+the RTL run (seed 5) gave this sequence::
+
+    2591.264 ns  boundary, last dump of the first set's integration
+    2604.576 ns  the core takes the second set (one-dump integrations)
+    2647.700 ns  BUSY falls on clk_cfg
+    2804.256 ns  boundary, end of the second set's first integration
+    2827.700 ns  the bench's next COMMIT raises the request
+
+The run expects the third set at the boundary after the second set's first
+integration. At 0.832 ns that integration lasts 213 ns, and the bench's own register
+accesses after ``BUSY`` falls take 180 ns, so the request arrives 23 ns after the
+boundary and the core takes it one boundary later, as the interface specification's
+Commit section says. At 1.0 ns the same sequence fits in 256 ns. The commit path is
+revision 2's and the grade does not change it. The run, the gate-level runs and the
+coverage and mutant checks, which need every run to pass, stand in
+``signoff/pending``.
+
+With ``-D design_file=design_1ns.json`` the same RTL ran the bench at 1.0 ns (``--only
+bench,coverage,mutants``): every run passed, lines 100%, branches 99.1%, mutants 93.3%
+and 95% with the same three survivors as release 1.1.
