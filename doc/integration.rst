@@ -378,6 +378,39 @@ What changes for the driver:
   commit. :doc:`interface` (sections Commit and Revisions) gives the outcome of
   each case.
 
+1.2 GHz speed grade
+-------------------
+
+The grade (``make fast_signoff``, sources under ``build/fast/src``) is a drop-in
+for release 1.0 in the row. What changes for the chip:
+
+- ``clk_a`` runs at 833 ps in PLAYBACK. The distributor must launch ``smp_*``
+  within 334 ps and the readout engine must take ``lag_*`` with 375 ps of output
+  delay, both counted from the slice's registers' mean clock arrival, and
+  ``lag_ready`` still drives the output register's load directly, now with
+  334 ps of input delay. REALTIME, SHIFT and the register port are unchanged.
+- The outline, ports, pin shapes and order, and the M8 and M9 supply straps are
+  release 1.0's, and the LEF is the same file byte for byte. The chip's
+  floorplan and routing to the block stay as they are.
+- The timing models are ``views/corr_slice_fast_<mode>_<corner>.lib``. The GDS,
+  netlist, SPEF and SDC per mode come from ``make fast_views`` into
+  ``build/fast/corr_slice/views/``, with their sha256 sums in
+  ``SHA256SUMS`` there.
+- The ``clk_core`` tree measures 260.9 ps of insertion from ``clk_a`` and
+  264.8 ps from ``clk_b`` at SS with 40.5 ps of skew at the registers (run 017).
+  The neighbors' trees should be balanced to these figures.
+- A frame leaves one ``clk_core`` cycle later after the end of an integration,
+  since the bank's read-modify-write has one stage more. Every latency counted
+  in taken sample cycles, including the history-to-product latency of 3 to 6
+  cycles, is unchanged.
+- Register values, ``ID`` (revision 2) and the driver's view are revision 2's.
+
+The grade is not signed off. The bench's ``commits`` run expects a commit
+written after ``BUSY`` falls to reach a one-dump integration (256 ``clk_core``
+cycles, 213 ns at 833 ps) before it ends, which the register port's turnaround
+does not allow at this period. A driver that needs a commit at a given boundary
+must allow for the port's turnaround in nanoseconds, not in cycles.
+
 Scan
 ----
 

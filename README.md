@@ -7,6 +7,8 @@ finished integrations to the FFT and readout engine to the south. It is built fl
 ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with seven register-file macros, and runs in
 three modes on one layout: PLAYBACK (`clk_a`, 1.0 GHz), REALTIME (`clk_b`, 512 MHz)
 and SHIFT (`clk_scan`).
+A 1.2 GHz speed grade on the same outline and pin plan is built beside it (see
+[Release 2.0](#release-20-12-ghz-speed-grade)); it is not signed off.
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
@@ -100,10 +102,14 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make views` | hand-off views: GDS, netlist, LEF, SPEF, and for each mode a resolved SDC and Liberty for SS, TT and FF |
 | `make compare_models` | reads the models back and compares their port arcs with the block's flat timing |
 | `make views_commit` | copies the LEF and each mode's SS and FF models into `views/` |
-| `make signoff` | rebuilds everything to GDS and the views, runs the project's own scripts and the whole sign-off |
+| `make signoff` | release 1.0, revision 2 and the 1.2 GHz grade in turn: each rebuilt to GDS with its views, own scripts and whole sign-off |
+| `make release_signoff` | release 1.0 alone |
 | `make clock_figures vt_share check_floorplan scan_shift sims latency reset_sweep switch_sdf` | the project's own checks |
 | `make handoff_sums` | sha256 of every hand-off view and the final DEF, in the views folder |
 | `make rev2_signoff` | revision 2: the metal ECO on release 1.0's final database, its views, its own checks and the sign-off of `signoff/corr_slice_rev2.toml` |
+| `make fast_signoff` | the 1.2 GHz grade: its build under `build/fast`, views, own checks and the sign-off of `signoff/corr_slice_fast.toml` |
+| `make fast_TARGET` | any target of this table on the grade's build, for example `make fast_place` or `make fast_worst_paths` |
+| `make fast_endpoint_classes` | failing setup endpoints of the grade's placement by path class |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 | `make ir_estimate IR_POWER=...` | static drop of the grid, split by layer, at the instance powers of a sign-off run |
 
@@ -196,3 +202,61 @@ limit of their own and end only at its 400 us watchdog, which fails the run.
 
 Items below the ECO that the block still leaves open are those of release 1.0 (register-file macros
 with a typical view only and no layout; ASAP7's LVS traces metal to pins only).
+
+## Release 2.0: 1.2 GHz speed grade
+
+The grade (`corr_slice_fast`) runs PLAYBACK at 1.2 GHz (833 ps) at SS, with
+revision 2's function, and takes release 1.0's place in the row: same outline,
+ports, pin plan, macros and places, and M8/M9 supply straps. Its sources are release
+1.0's with [eco/rev2.patch](eco/rev2.patch) and then [fast/grade.patch](fast/grade.patch)
+applied to a copy under `build/fast/src`, so the patch is the grade's whole change
+set: the constraints at 833 ps, the bank's high-half add split over two stages with
+the drain lengthened by a cycle, the bench at `+period_ns=0.832`, and one timer setting
+in the flow. [fast/fast.mk](fast/fast.mk) runs any target on the grade as
+`make fast_TARGET`, and `make fast_signoff` rebuilds it to GDS with its views, own
+checks and the sign-off of [signoff/corr_slice_fast.toml](signoff/corr_slice_fast.toml),
+whose `[frozen]` table holds the outline, ports, pins, pin order and M8, M9 and V8 to
+release 1.0's final DEF. The plan's section on the grade is in
+[doc/plan.rst](doc/plan.rst), what differs at the ports in
+[doc/interface.rst](doc/interface.rst), and its review findings G1 to G10 in
+[doc/design_review.rst](doc/design_review.rst).
+
+![Final layout of the 1.2 GHz grade, 313.4 x 53.2 um](doc/images/layout_fast.png)
+
+**The grade is not signed off.** Its sign-off reads SIGNOFF OPEN (26 checks pass,
+and every failing item stands in `signoff/pending`): the locked bench's `commits` run fails at 0.832 ns on the
+RTL and both netlists, and coverage and mutants, which need every run to pass, are not
+measured. The run expects a commit written after `BUSY` falls to be taken at the next
+boundary of a 256-cycle integration; at 0.832 ns that integration lasts 213 ns, and the
+bench's own register accesses after `BUSY` falls take 180 ns, so the core takes the
+request one boundary later, as the interface specification says. The commit path is
+revision 2's, unchanged by the grade. With the bench at 1.0 ns the grade's RTL passes
+all twelve runs, with 100% line and 99.1% branch coverage and mutants at 93.3% and
+95% (the same three survivors as release 1.1). Figures below come from run 017, the
+grade's build, own checks and sign-off at commit 80a4291 in the working build
+([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)); the trial
+that fixed the change set is run 016, and the timing correlation with sign-off run 015.
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Clock, PLAYBACK at SS | 0.833 ns | setup slack +35.3 ps | sign-off | met |
+| Setup, REALTIME / SHIFT at SS | >= 0 | +28.4 / +576.7 ps | sign-off | met |
+| Hold at SS and FF, all modes | >= 0 | +16.7 ps worst (FF) | sign-off | met |
+| `clk_core` skew at SS | <= 80 ps | 40.5 ps | `make fast_clock_figures` | met |
+| `clk_core` insertion from `clk_a` / `clk_b` at SS | <= 350 ps | 260.9 / 264.8 ps, mux included | `make fast_clock_figures` | met |
+| Static IR drop per rail, 3.6 mW per macro | <= 3% | 1.02% | sign-off | met |
+| SLVT share of instances | <= 25% | 5.3% (RVT 48,584, LVT 7,613, SLVT 3,168) | `make fast_vt_share` | met |
+| Outline, ports, pins, pin order, M8/M9 | release 1.0's | frozen 7 of 7; LEF equal to release 1.0's | sign-off `frozen`, `rebuilt` | met |
+| Starting utilization | 54% | 56.7% on release 1.0's core (62.9% placed, 66.0% routed) | `make fast_check_floorplan` | missed (`signoff/pending`) |
+| Scan | 16 chains within 10% | 16 chains of 650 to 651 | `make fast_check_floorplan` | met |
+| Routing layers | M1 to M7, supply M8 and M9 | met | sign-off `routing` | met |
+| Final netlist equal to the RTL | equivalent | equivalent | sign-off `equiv`, `rtl` | met |
+| Lags, products per cycle | 64, 512 | 64, 512 | bench workload | met |
+| Bench at 0.832 ns on RTL and both netlists | every run | 11 of 12; `commits` fails on each | sign-off `bench`, `gatesim` | missed (`signoff/pending`) |
+| Coverage, mutants | 90%; 85% / 70% | not measured at 0.832 ns; at 1.0 ns 100% / 99.1% and 93.3% / 95% | sign-off | open (`signoff/pending`) |
+| Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 416 ps, model match | shortest phase 416 ps, frames match | `make fast_sims` | met |
+| Mode switch with SS and FF delays, 8 `clk_b` phases | each pin against its own steady phase, which is >= 408 ps | 16 of 16 runs pass; shortest steady phase 411.3 ps (SS) and 411.8 ps (FF) | `make fast_switch_sdf` | met |
+| History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make fast_latency` | met |
+| Sample port to lag port | reported | 57 `clk_core` cycles at each ratio (56 in release 1.0) | `make fast_latency` | -- |
+| Timing models against flat timing | within 5 ps or 2% | pass | `make fast_compare_models` | met |
+| Power on the workload (TT) | reported | 109.4 mW (70.0 mW in the macros) | sign-off | -- |
