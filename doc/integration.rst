@@ -404,6 +404,10 @@ for release 1.0 in the row. What changes for the chip:
   in taken sample cycles, including the history-to-product latency of 3 to 6
   cycles, is unchanged.
 - Register values, ``ID`` (revision 2) and the driver's view are revision 2's.
+- Power on the workload is 102.0 mW at SS and 109.4 mW at TT, against 85.3 and
+  91.6 mW for release 1.0. Leakage is 1.275 mW at SS and 0.953 mW at TT, against
+  1.193 and 0.941 mW, with 7,613 LVT and 3,168 SLVT instances against 3,832 and
+  2,644 (run 017). The macro figures rest on typical-only models.
 
 The grade is not signed off. The bench's ``commits`` run expects a commit
 written after ``BUSY`` falls to reach a one-dump integration (256 ``clk_core``

@@ -132,3 +132,68 @@ coverage and mutant checks, which need every run to pass, stand in
 With ``-D design_file=design_1ns.json`` the same RTL ran the bench at 1.0 ns (``--only
 bench,coverage,mutants``): every run passed, lines 100%, branches 99.1%, mutants 93.3%
 and 95% with the same three survivors as release 1.1.
+
+Views
+-----
+
+``make fast_handoff_sums`` on the rebuilt layout. The GDS is written with zero header dates, so a
+rebuild gives the same sum. The LEF is release 1.0's, byte for byte.
+
+::
+
+    b6773f9fe6055579b427b15a3d7e69c811636ff42b057598899826df0d042e3c  ./corr_slice.gds
+    1fbfc55331e597041d93f977bc22bf09d6fb5659bdae5f19bbb3a464d6325365  ./corr_slice.lef
+    a12566700ac4c8df5431fb60777eb5c3afc548f68915c0d4065a85ce59e95e66  ./corr_slice.v
+    c342b028410d94e74ffb8c13a6b2e153d25c0d8317e7337c72bc1f0e8bae2513  ./corr_slice_ff.spef
+    9783a387ee623cab7d6f664c1417838d26d4de6fc09fa17d4335368aa26bae13  ./corr_slice_playback_ff.lib
+    9114fa2d4f55e598a6bc481707fee228b34d1e98807a66a0a38c83f4e7dd0484  ./corr_slice_playback_ss.lib
+    a07009ad677ea1d052425c3d4bbc7a224e7803e58b5753119d1363057527ba08  ./corr_slice_playback_tt.lib
+    08dad32c098d09236f4002861dcf4d0d947f868a2988d4f75b9ba0f0ecbe3efe  ./corr_slice_realtime_ff.lib
+    9405615f69bf21b1b7c397664e81c90a80c4dc246becc570d109330eb66a2631  ./corr_slice_realtime_ss.lib
+    4ea205e05f4e8533bdff17e2b2ce28bfb553cbe626fea027b676ceaee1a8ebf9  ./corr_slice_realtime_tt.lib
+    3abc7f8cb17061d9c988e2a859cf48cadd9d9807367a241b70a9f86fbd105609  ./corr_slice_shift_ff.lib
+    8656eeac12096760e4de31c4a3dc6fda68cdaf638d1a8ba2140935d77fd2eeeb  ./corr_slice_shift_ss.lib
+    61e460f6d8772c1227856e353ad21ea49c5d4435f95355a20bf19a085db0cc11  ./corr_slice_shift_tt.lib
+    c342b028410d94e74ffb8c13a6b2e153d25c0d8317e7337c72bc1f0e8bae2513  ./corr_slice_ss.spef
+    c342b028410d94e74ffb8c13a6b2e153d25c0d8317e7337c72bc1f0e8bae2513  ./corr_slice_tt.spef
+    97c2b4af12466e6fa2b7167de62ff3740e6ae84f45cd68e77cbcc24f49af79e4  ./sdc/corr_slice_playback.sdc
+    d595576c2c217e488e2b31e9f61d493a133b3e781974e54a0613614e02f66b6e  ./sdc/corr_slice_realtime.sdc
+    4668da016c375efd2f2f195bb94e6c9b4874d5080913fb1dbf70bcb064b6e27e  ./sdc/corr_slice_shift.sdc
+    44a6a4e4905057aa0caf35f8ca1ac06277e1a34b4ae6f576514da14a463ac2be  final.def
+
+The copies of the source constraints under ``sdc/constraints/`` are left out above.
+
+Power and leakage
+-----------------
+
+Sign-off's power check on the workload, at TT as configured and at SS through
+``signoff/corr_slice_power_ss.toml`` and ``signoff/corr_slice_fast_power_ss.toml``
+(``--only power``), on release 1.0's layout of run 014 and the grade's of this run.
+The macros count at their Liberty power plus 3 mW (release 1.0) or 3.6 mW (grade)
+each, and their figures are estimates. Leakage is sign-off's figure for the whole
+block, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at SS (mW)
+     - Power at TT (mW)
+     - Leakage at SS (mW)
+     - Leakage at TT (mW)
+     - RVT / LVT / SLVT instances
+   * - release 1.0 (1.0 GHz)
+     - 85.3
+     - 91.6
+     - 1.193
+     - 0.941
+     - 48,847 / 3,832 / 2,644
+   * - 1.2 GHz grade
+     - 102.0
+     - 109.4
+     - 1.275
+     - 0.953
+     - 48,584 / 7,613 / 3,168
+
+The grade leaks 6.9% more at SS and 1.3% more at TT, with twice release 1.0's LVT
+count and SLVT at 5.3% of instances.
