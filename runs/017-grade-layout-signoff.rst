@@ -133,6 +133,58 @@ With ``-D design_file=design_1ns.json`` the same RTL ran the bench at 1.0 ns (``
 bench,coverage,mutants``): every run passed, lines 100%, branches 99.1%, mutants 93.3%
 and 95% with the same three survivors as release 1.1.
 
+Own checks
+----------
+
+Run on the rebuilt layout after the sign-off, by the targets of ``make fast_checks``
+one at a time, with the reset sweep's start-state table mended first (commit f65d601).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``fast_clock_figures``
+     - skew 40.5 ps, insertion 260.9 ps from ``clk_a`` and 264.8 ps from ``clk_b`` at SS
+   * - ``fast_vt_share``
+     - SLVT 5.34% of 59,365 instances
+   * - ``fast_check_floorplan``, ``_routed``
+     - 41 passed, ``utilization_start`` open (56.7%), scan 16 chains of 650 to 651
+   * - ``fast_worst_paths``, ``fast_compare_models``
+     - tables written; every model arc within its bound
+   * - ``fast_sims``
+     - delay-free switch 16 of 16 (shortest phase 416 ps), four-state reset on RTL and
+       netlist, the three unit benches
+   * - ``fast_latency``
+     - 3, 4, 5, 6 cycles for groups 0 to 3; port to port 57 cycles at each ratio
+   * - ``fast_reset_sweep``
+     - 777 and 414 cases on the RTL (``clk_a``, ``clk_b``), 774 on the netlist from
+       99 start states, 0 failed
+   * - ``fast_switch_sdf``
+     - 16 of 16; shortest steady phase 412.6 ps (SS) and 412.0 ps (FF), floor 408 ps
+   * - ``fast_equiv``, ``fast_scan_shift``
+     - equivalent; 16 of 16 chains shift
+
+::
+
+    SS
+                          mux            xw             xe             yw             ye
+    steady clk_a          414.3 / 417.7  418.9 / 413.1  419.3 / 412.7  419.1 / 412.9  419.4 / 412.6
+    FF
+    steady clk_a          416.7 / 415.3  420.0 / 412.0  419.9 / 412.1  420.0 / 412.0  420.0 / 412.0
+
+The first attempt at the reset sweep failed every start-state load on the grade's
+netlist (464 of 10,258 flip-flops took the complement of their drawn bit). The table
+generator counted the inverters between two scan stages instead of keeping their
+parity, and the grade's netlist has four scan paths through an inverter pair of the
+functional logic, which release 1.0's has not. With the parity, release 1.0's table
+is unchanged byte for byte and every load takes every bit; a table with one
+inversion bit flipped by hand fails every load.
+
+The phase floor of the delayed switch was seen to fail once on a bad input: release
+1.0's netlist at FF with ``+phase_floor_ps=499`` fails at all four leaves (495.4 to
+495.9 ps) and passes the mux output (499.4 ps).
+
 Views
 -----
 

@@ -255,7 +255,7 @@ that fixed the change set is run 016, and the timing correlation with sign-off r
 | Bench at 0.832 ns on RTL and both netlists | every run | 11 of 12; `commits` fails on each | sign-off `bench`, `gatesim` | missed (`signoff/pending`) |
 | Coverage, mutants | 90%; 85% / 70% | not measured at 0.832 ns; at 1.0 ns 100% / 99.1% and 93.3% / 95% | sign-off | open (`signoff/pending`) |
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 416 ps, model match | shortest phase 416 ps, frames match | `make fast_sims` | met |
-| Mode switch with SS and FF delays, 8 `clk_b` phases | each pin against its own steady phase, which is >= 408 ps | 16 of 16 runs pass; shortest steady phase 411.3 ps (SS) and 411.8 ps (FF) | `make fast_switch_sdf` | met |
+| Mode switch with SS and FF delays, 8 `clk_b` phases | each pin against its own steady phase, which is >= 408 ps | 16 of 16 runs pass; shortest steady phase 412.6 ps (SS) and 412.0 ps (FF) | `make fast_switch_sdf` | met |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make fast_latency` | met |
 | Sample port to lag port | reported | 57 `clk_core` cycles at each ratio (56 in release 1.0) | `make fast_latency` | -- |
 | Timing models against flat timing | within 5 ps or 2% | pass | `make fast_compare_models` | met |
