@@ -256,6 +256,9 @@ that fixed the change set is run 016, and the timing correlation with sign-off r
 | Coverage, mutants | 90%; 85% / 70% | not measured at 0.832 ns; at 1.0 ns 100% / 99.1% and 93.3% / 95% | sign-off | open (`signoff/pending`) |
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 416 ps, model match | shortest phase 416 ps, frames match | `make fast_sims` | met |
 | Mode switch with SS and FF delays, 8 `clk_b` phases | each pin against its own steady phase, which is >= 408 ps | 16 of 16 runs pass; shortest steady phase 412.6 ps (SS) and 412.0 ps (FF) | `make fast_switch_sdf` | met |
+| Four-state reset, RTL and netlist | no control output unknown | pass | `make fast_sims` | met |
+| Reset sweep over the commit and snapshot transfers | every case as specified | 777 and 414 cases on the RTL, 774 on the final netlist from 99 start states | `make fast_reset_sweep` | met |
+| Scan shift through every chain | all chains | 16 of 16 on the final netlist | `make fast_scan_shift` | met |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make fast_latency` | met |
 | Sample port to lag port | reported | 57 `clk_core` cycles at each ratio (56 in release 1.0) | `make fast_latency` | -- |
 | Timing models against flat timing | within 5 ps or 2% | pass | `make fast_compare_models` | met |
