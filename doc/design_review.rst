@@ -322,9 +322,9 @@ not on the design.
      - high
      - ``lag_ready`` stays the last select of the output register's load. Its
        path is closed in placement and by Vt if the trial shows it failing.
-     - the locked bench's ``stalls`` and ``overrun`` runs at 0.832 ns; the
-       ``lag_ready`` class of the trial table (run 016) and the grade's
-       sign-off slack
+     - the locked bench's ``stalls`` and ``overrun`` runs at 0.832 ns on the
+       RTL and both netlists (pass, run 017); the ``lag_ready`` class of the
+       trial table (none failing, run 016); the grade's sign-off slack
    * - G2
      - The plan's path list left out the bank read data into the low-half
        add (``write_low[15]`` and ``write_carry``, about -61 and -34 ps when
@@ -341,7 +341,8 @@ not on the design.
      - Delay-free runs hold every pulse to 416 ps. With layout delays each
        pin is held to its own steady ``clk_a`` phases, which must be 408 ps
        or more (``+phase_floor_ps=408`` of the delayed switch probe).
-     - ``make fast_switch_sims`` and ``make fast_switch_sdf``
+     - ``make fast_switch_sims`` and ``make fast_switch_sdf``; run 017: 16 of
+       16 each, shortest steady phase 412.6 ps (SS) and 412.0 ps (FF)
    * - G4
      - A register ahead of each bank macro only moves the endpoint: the 21
        cells from ``write_negative`` stay in one cycle and end at a flop whose
@@ -385,7 +386,8 @@ not on the design.
        498.2 ps at the mux output (SS) and 495.4 ps at the ye leaf (FF), a
        distortion of 1.8 to 4.6 ps on the same mux and tree. The grade's
        delayed switch runs check every measured pin against the floor.
-     - ``make fast_switch_sdf`` at SS and FF, eight ``clk_b`` phases
+     - ``make fast_switch_sdf`` at SS and FF, eight ``clk_b`` phases; run 017:
+       412.6 ps and 412.0 ps at the shortest
    * - G9
      - Counted from the clock pin, the port registers fail hold on ``smp_*``
        and setup on ``lag_data`` once the tree's latency is added.
