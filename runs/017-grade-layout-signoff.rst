@@ -181,6 +181,11 @@ functional logic, which release 1.0's has not. With the parity, release 1.0's ta
 is unchanged byte for byte and every load takes every bit; a table with one
 inversion bit flipped by hand fails every load.
 
+The switch bench now meets its pulse limit within half a picosecond, because real
+arithmetic leaves the 416 ps phases a fraction short. With ``+pulse_limit_ps=417`` the
+delay-free run fails on those phases ("clk_core high phase of 416.0 ps"), so the
+allowance hides no whole picosecond.
+
 The phase floor of the delayed switch was seen to fail once on a bad input: release
 1.0's netlist at FF with ``+phase_floor_ps=499`` fails at all four leaves (495.4 to
 495.9 ps) and passes the mux output (499.4 ps).
