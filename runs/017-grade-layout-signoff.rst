@@ -125,7 +125,9 @@ integration. At 0.832 ns that integration lasts 213 ns, and the bench's own regi
 accesses after ``BUSY`` falls take 180 ns, so the request arrives 23 ns after the
 boundary and the core takes it one boundary later, as the interface specification's
 Commit section says. At 1.0 ns the same sequence fits in 256 ns. The commit path is
-revision 2's and the grade does not change it. The run, the gate-level runs and the
+revision 2's and the grade does not change it: the run failed the same way, at the
+same time, on the trial's sources of run 016 (revision 2's RTL with only the grade's
+constraints). The run, the gate-level runs and the
 coverage and mutant checks, which need every run to pass, stand in
 ``signoff/pending``.
 
