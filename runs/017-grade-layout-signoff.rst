@@ -192,6 +192,13 @@ The phase floor of the delayed switch was seen to fail once on a bad input: rele
 1.0's netlist at FF with ``+phase_floor_ps=499`` fails at all four leaves (495.4 to
 495.9 ps) and passes the mux output (499.4 ps).
 
+After the run, three ``[[fault]]`` entries were added to the grade's configuration
+(a slow clock leaf for the clock figures, every cell made SLVT for the Vt share, a
+pin moved for the floorplan check, each on the grade's own databases), and ``signoff
+run signoff/corr_slice_fast.toml --only faults`` caught all three (``PASS faults 3 of
+3``). The whole sign-off above ran before they were added, so its faults check read
+N/A.
+
 Views
 -----
 

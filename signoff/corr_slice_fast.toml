@@ -64,3 +64,26 @@ built = "build/fast/corr_slice/views/corr_slice_shift_ss.lib"
 [[rebuilt]]
 committed = "views/corr_slice_fast_shift_ff.lib"
 built = "build/fast/corr_slice/views/corr_slice_shift_ff.lib"
+
+# FAULTS
+# The project's own checks on the grade's layouts, each shown failing on a planted fault.
+[[fault]]
+name = "late_leaf_clock_grade"
+build = "make fault_db FAULT_DB=build/fast/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/slow_leaf.tcl THREADS=1"
+command = "make fast_clock_figures CLOCK_DB=build/fast/corr_slice/6_final.odb THREADS=4"
+says = "2 failed"
+needs = ["build/fast/corr_slice/6_final.odb"]
+
+[[fault]]
+name = "slvt_everywhere_grade"
+build = "make fault_db FAULT_DB=build/fast/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/all_slvt.tcl THREADS=1"
+command = "make fast_vt_share VT_DB=build/fast/corr_slice/6_final.odb THREADS=1"
+says = "FAIL SLVT share"
+needs = ["build/fast/corr_slice/6_final.odb"]
+
+[[fault]]
+name = "pin_off_plan_grade"
+build = "make fault_db FAULT_DB=build/fast/corr_slice/3_3_place_dp.odb FAULT_SCRIPT=tests/faults/moved_pin.tcl THREADS=1"
+command = "make fast_check_floorplan CHECK_DB=build/fast/corr_slice/3_3_place_dp.odb THREADS=1"
+says = "1 off their place"
+needs = ["build/fast/corr_slice/3_3_place_dp.odb", "build/fast/corr_slice/scan_chains.txt"]

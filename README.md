@@ -262,5 +262,6 @@ that fixed the change set is run 016, and the timing correlation with sign-off r
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make fast_latency` | met |
 | Sample port to lag port | reported | 57 `clk_core` cycles at each ratio (56 in release 1.0) | `make fast_latency` | -- |
 | Timing models against flat timing | within 5 ps or 2% | pass | `make fast_compare_models` | met |
+| Own checks fail on a planted fault | every check | 3 of 3 faults caught (`--only faults`, after run 017's whole sign-off) | sign-off `faults` | met |
 | Power on the workload, SS / TT | reported | 102.0 / 109.4 mW (70.0 mW in the macros); release 1.0 85.3 / 91.6 mW | sign-off `power` | -- |
 | Leakage, SS / TT | reported | 1.275 / 0.953 mW; release 1.0 1.193 / 0.941 mW | sign-off `power` | -- |
