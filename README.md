@@ -236,6 +236,12 @@ all twelve runs, with 100% line and 99.1% branch coverage and mutants at 93.3% a
 grade's build, own checks and sign-off at commit 80a4291 in the working build
 ([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)); the trial
 that fixed the change set is run 016, and the timing correlation with sign-off run 015.
+Run 018 ([runs/018-make-signoff-three-parts.rst](runs/018-make-signoff-three-parts.rst))
+ran `make signoff` as one command from a clean clone of 05d2a36: release 1.0 and
+revision 2 rebuilt to run 014's DEFs with SIGNOFF PASS, and the grade rebuilt to run
+017's DEF and GDS (same sha256) with SIGNOFF OPEN. Its one failing own script there, the
+grade's netlist reset sweep, failed on a fault of the test's start-state table that was
+mended after that commit (f65d601) and passes in run 017.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
