@@ -12,7 +12,7 @@ A 1.2 GHz speed grade on the same outline and pin plan is built beside it (see
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
-The picture is the routed layout of run 007 (rebuilt byte for byte in runs 010, 013 and 014), drawn by `flow/picture.tcl` from the
+The picture is the routed layout of run 007 (rebuilt byte for byte in runs 010, 013, 014 and 018), drawn by `flow/picture.tcl` from the
 final DEF and scaled by `make doc/images/layout.png`. The three history macros sit at
 the north center, the four bank macros at the inner ends of their lag quadrants, and
 the power grid's M8 and M9 straps run over the whole block.
