@@ -183,6 +183,9 @@ functional logic, which release 1.0's has not. With the parity, release 1.0's ta
 is unchanged byte for byte and every load takes every bit; a table with one
 inversion bit flipped by hand fails every load.
 
+At commit 362e7f0 ``make fast_checks THREADS=4`` ran every one of these as one
+command on the same build and passed in 29.8 minutes, with ``utilization_start`` open.
+
 The switch bench now meets its pulse limit within half a picosecond, because real
 arithmetic leaves the 416 ps phases a fraction short. With ``+pulse_limit_ps=417`` the
 delay-free run fails on those phases ("clk_core high phase of 416.0 ps"), so the
