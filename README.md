@@ -241,7 +241,8 @@ ran `make signoff` as one command from a clean clone of 05d2a36: release 1.0 and
 revision 2 rebuilt to run 014's DEFs with SIGNOFF PASS, and the grade rebuilt to run
 017's DEF and GDS (same sha256) with SIGNOFF OPEN. Its one failing own script there, the
 grade's netlist reset sweep, failed on a fault of the test's start-state table that was
-mended after that commit (f65d601) and passes in run 017.
+mended after that commit (f65d601) and passes in run 017. `signoff run signoff/corr_slice_fast.toml
+--release` was not run, since the release bars allow nothing open.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
