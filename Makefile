@@ -351,14 +351,22 @@ signoff:
 	@status=0; for target in release_signoff rev2_signoff fast_signoff; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; exit $$status
 
-# Release 1.0: the layout and the views from the sources, the project's own scripts and
-# the whole sign-off. Every script runs even when one fails.
+# OWN CHECKS
+# The project's scripts on the build's final layout and netlist. Every script runs even
+# when one fails.
 OWN_CHECKS = clock_figures vt_share check_floorplan check_floorplan_routed worst_paths compare_models sims latency reset_sweep switch_sdf
+.PHONY: own_checks
+own_checks:
+	@status=0; for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target in $(BUILD_DIR) failed"; status=1; }; done; \
+	  $(MAKE) --no-print-directory equiv scan_shift EQUIV_DB=$(RUN_DIR)/6_final.odb || { echo "own check equiv scan_shift in $(BUILD_DIR) failed"; status=1; }; \
+	  exit $$status
+
+# Release 1.0: the layout and the views from the sources, the project's own scripts and
+# the whole sign-off.
 release_signoff: gds
 	$(MAKE) views handoff_sums
-	@status=0; for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; done; \
-	  $(MAKE) --no-print-directory equiv scan_shift EQUIV_DB=$(RUN_DIR)/6_final.odb || { echo "own check equiv scan_shift failed"; status=1; }; \
+	@status=0; $(MAKE) --no-print-directory own_checks || status=1; \
 	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	  exit $$status
 
@@ -458,10 +466,17 @@ compare_models: $(VIEW_MODELS) $(VIEW_SDCS) $(foreach corner,$(VIEW_CORNERS),$(V
 # COMMITTED VIEWS
 # The abstract and each mode's SS and FF models are committed under views/, copied from
 # a build of the signed-off layout by this target.
-COMMITTED_VIEWS = $(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
+COMMITTED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
+COMMITTED_VIEWS = $(DESIGN).lef $(COMMITTED_MODELS)
 views_commit: views
 	@mkdir -p views
 	@for view in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$view views/$$view; echo "views/$$view"; done
+
+# Another build's models are committed beside release 1.0's under a name of their own.
+# $(1) the build's view folder, $(2) the name
+define commit_models
+	@for file in $(COMMITTED_MODELS); do cp $(1)/$$file views/$(2)_$${file#$(DESIGN)_}; echo "views/$(2)_$${file#$(DESIGN)_}"; done
+endef
 
 # HAND-OFF CHECKSUMS
 # The sha256 of every hand-off view and of the final DEF, so that a later rebuild can be

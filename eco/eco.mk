@@ -92,11 +92,8 @@ REV2_VIEW_ARGS = BUILD_DIR=$(REV2_BUILD) VIEW_DB=$(REV2_RUN)/eco.odb VIEW_DEF=$(
 rev2_views: $(REV2_RUN)/eco.odb $(REV2_RUN)/eco.gds
 	$(MAKE) --no-print-directory views $(REV2_VIEW_ARGS)
 
-# The ECO's SS and FF models are committed beside release 1.0's, under their own names.
-REV2_COMMITTED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
 rev2_views_commit: rev2_views
-	@for file in $(REV2_COMMITTED_MODELS); do cp $(REV2_RUN)/views/$$file views/$(DESIGN)_rev2_$${file#$(DESIGN)_}; \
-	  echo "views/$(DESIGN)_rev2_$${file#$(DESIGN)_}"; done
+	$(call commit_models,$(REV2_RUN)/views,$(DESIGN)_rev2)
 
 # OWN CHECKS ON THE ECO
 # The project's scripts on the ECO's layout and netlist. The scan chains are release

@@ -52,11 +52,7 @@ FAST_SIM_ARGS = SIM_MODEL=$(FAST_SRC)/model/corr_model.sv SIM_PLUSARGS="+clk_a_h
 
 .PHONY: fast_checks fast_signoff
 fast_checks: fast_src
-	@status=0; for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory fast_$$target $(FAST_SIM_ARGS) || { echo "own check $$target on the grade failed"; status=1; }; \
-	  done; \
-	  $(MAKE) --no-print-directory fast_equiv fast_scan_shift EQUIV_DB=$(FAST_RUN)/6_final.odb || { echo "own check equiv scan_shift on the grade failed"; status=1; }; \
-	  exit $$status
+	$(MAKE) --no-print-directory fast_own_checks $(FAST_SIM_ARGS)
 
 # Rebuilds the grade from its sources, writes its views and their sums, runs the own
 # checks and the whole sign-off of signoff/corr_slice_fast.toml, whose frozen pins are
@@ -69,12 +65,9 @@ fast_signoff: fast_gds $(RUN_DIR)/final.def
 	  exit $$status
 
 # COMMITTED VIEWS
-# The grade's SS and FF models are committed beside release 1.0's, under their own names.
-FAST_COMMITTED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
 .PHONY: fast_views_commit
 fast_views_commit: fast_views
-	@for file in $(FAST_COMMITTED_MODELS); do cp $(FAST_RUN)/views/$$file views/$(DESIGN)_fast_$${file#$(DESIGN)_}; \
-	  echo "views/$(DESIGN)_fast_$${file#$(DESIGN)_}"; done
+	$(call commit_models,$(FAST_RUN)/views,$(DESIGN)_fast)
 
 # PICTURE
 # The grade's final layout, drawn as release 1.0's is.
