@@ -17,3 +17,4 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 016,2026-12-24,8ff2ff3,1.2 GHz grade trial: placement and global route at 833 ps before any RTL change,64,49041,8917,-28.1,-56.9,not run,0,not routed,placement at SS with the timing hook: 4 failing endpoints all bank write data into the macro (-44.3 ps and 5 without the hook); global route after repair +4.1 ps; SLVT 8.4%
 017,2026-12-24,80a4291,1.2 GHz grade routed with the bank high-half split and signed off,64,51254,8889,28.4,0.0,16.7,0,0,SIGNOFF OPEN corr_slice_fast (26 passed; bench commits run at 0.832 ns and coverage mutants gatesim in signoff/pending); PLAYBACK SS +35.3 ps; IR 1.02%; power 109.4 mW; LEF equal to release 1.0's; first attempt void (build rebuilt under it)
 018,2026-12-24,05d2a36,make signoff over release 1.0 revision 2 and the grade in one clean clone,64,51254,8889,28.4,0.0,16.7,0,0,SIGNOFF PASS corr_slice (31) and corr_slice-rev2 (32) with run 014's DEFs; SIGNOFF OPEN corr_slice_fast (27 passed; record 18/18); grade's netlist reset sweep failed on the start-state table mended afterwards in f65d601; 177.6 min
+019,2026-12-24,b088a74,make signoff over release 1.0 revision 2 and the grade in one clean clone then the grade release run,64,51254,8889,28.4,0.0,16.7,0,0,SIGNOFF PASS corr_slice (31) and corr_slice-rev2 (32) with run 014 DEFs; SIGNOFF OPEN corr_slice_fast (28 passed; open bench coverage mutants gatesim); every own script passes; 169 min exit 0; --release SIGNOFF FAIL (same four checks; 19 min)

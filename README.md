@@ -12,7 +12,7 @@ A 1.2 GHz speed grade on the same outline and pin plan is built beside it (see
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
-The picture is the routed layout of run 007 (rebuilt byte for byte in runs 010, 013, 014 and 018), drawn by `flow/picture.tcl` from the
+The picture is the routed layout of run 007 (rebuilt byte for byte in runs 010, 013, 014, 018 and 019), drawn by `flow/picture.tcl` from the
 final DEF and scaled by `make doc/images/layout.png`. The three history macros sit at
 the north center, the four bank macros at the inner ends of their lag quadrants, and
 the power grid's M8 and M9 straps run over the whole block.
@@ -223,8 +223,8 @@ release 1.0's final DEF. The plan's section on the grade is in
 
 ![Final layout of the 1.2 GHz grade, 313.4 x 53.2 um](doc/images/layout_fast.png)
 
-**The grade is not signed off.** Its sign-off reads SIGNOFF OPEN (26 checks pass,
-and every failing item stands in `signoff/pending`): the locked bench's `commits` run fails at 0.832 ns on the
+**The grade is not signed off.** Its sign-off reads SIGNOFF OPEN (28 checks pass in
+run 019, and every failing item stands in `signoff/pending`): the locked bench's `commits` run fails at 0.832 ns on the
 RTL and both netlists, and coverage and mutants, which need every run to pass, are not
 measured. The run expects a commit written after `BUSY` falls to be taken at the next
 boundary of a 256-cycle integration; at 0.832 ns that integration lasts 213 ns, and the
@@ -233,16 +233,19 @@ request one boundary later, as the interface specification says. The commit path
 revision 2's, unchanged by the grade. With the bench at 1.0 ns the grade's RTL passes
 all twelve runs, with 100% line and 99.1% branch coverage and mutants at 93.3% and
 95% (the same three survivors as release 1.1). Figures below come from run 017, the
-grade's build, own checks and sign-off at commit 80a4291 in the working build
+grade's build, own checks and sign-off at commit 80a4291 in the working build, and
+run 019 gave the same layout and sign-off figures from a clean clone
 ([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)); the trial
 that fixed the change set is run 016, and the timing correlation with sign-off run 015.
-Run 018 ([runs/018-make-signoff-three-parts.rst](runs/018-make-signoff-three-parts.rst))
-ran `make signoff` as one command from a clean clone of 05d2a36: release 1.0 and
-revision 2 rebuilt to run 014's DEFs with SIGNOFF PASS, and the grade rebuilt to run
-017's DEF and GDS (same sha256) with SIGNOFF OPEN. Its one failing own script there, the
-grade's netlist reset sweep, failed on a fault of the test's start-state table that was
-mended after that commit (f65d601) and passes in run 017. `signoff run signoff/corr_slice_fast.toml
---release` was not run, since the release bars allow nothing open.
+Run 019 ([runs/019-make-signoff-clean-clone-b088a74.rst](runs/019-make-signoff-clean-clone-b088a74.rst))
+ran `make signoff` as one command from a clean clone of b088a74 in 169 minutes, exit
+status 0: release 1.0 and revision 2 rebuilt to run 014's DEFs with SIGNOFF PASS, the
+grade rebuilt to run 017's DEF, netlist and GDS (same sha256) with SIGNOFF OPEN, and
+every own script of the three parts passed. `signoff run signoff/corr_slice_fast.toml
+--release` then ran on that build and reads SIGNOFF FAIL on the same four checks (bench,
+gatesim, coverage, mutants), since a release allows nothing open. Run 018, at 05d2a36,
+had failed the grade's netlist reset sweep on a fault of the test's start-state table
+that f65d601 mended.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -269,6 +272,6 @@ mended after that commit (f65d601) and passes in run 017. `signoff run signoff/c
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make fast_latency` | met |
 | Sample port to lag port | reported | 57 `clk_core` cycles at each ratio (56 in release 1.0) | `make fast_latency` | -- |
 | Timing models against flat timing | within 5 ps or 2% | pass | `make fast_compare_models` | met |
-| Own checks fail on a planted fault | every check | 3 of 3 faults caught (`--only faults`, after run 017's whole sign-off) | sign-off `faults` | met |
+| Own checks fail on a planted fault | every check | 3 of 3 faults caught (runs 017 and 019) | sign-off `faults` | met |
 | Power on the workload, SS / TT | reported | 102.0 / 109.4 mW (70.0 mW in the macros); release 1.0 85.3 / 91.6 mW | sign-off `power` | -- |
 | Leakage, SS / TT | reported | 1.275 / 0.953 mW; release 1.0 1.193 / 0.941 mW | sign-off `power` | -- |
