@@ -230,7 +230,7 @@ ci_flow: $(if $(filter $(RUN_DIR)/%,$(CI_DB)),$(CI_DB))
 	$(call check,$(FLOW_DIR)/ci_checks.tcl,ci_checks,IN_DB=$(CI_DB))
 
 CHECK_DB ?= $(RUN_DIR)/3_3_place_dp.odb
-# Items of the check that stand open in signoff/pending
+# Items of the check that stand open in signoff/pending, separated by commas
 FLOORPLAN_OPEN ?=
 check_floorplan: $(if $(filter $(RUN_DIR)/%,$(CHECK_DB)),$(CHECK_DB))
 	$(call check,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CHECK_DB) SYNTH_RESULTS=$(RUN_DIR)/synth_results.txt FLOORPLAN_OPEN="$(FLOORPLAN_OPEN)")

@@ -631,9 +631,17 @@ foreach variant $allowed_lags {
 }
 
 # REPORT
-# FLOORPLAN_OPEN names items that stand open in signoff/pending. Such an item reads OPEN
-# while it fails, and fails once it passes or is not checked, so that its row is removed.
-set open_items [expr {[info exists ::env(FLOORPLAN_OPEN)] ? $::env(FLOORPLAN_OPEN) : ""}]
+# FLOORPLAN_OPEN names items that stand open in signoff/pending, separated by commas,
+# since item names can hold spaces. Such an item reads OPEN while it fails, and fails
+# once it passes or is not checked, so that its row is removed.
+set open_items {}
+if {[info exists ::env(FLOORPLAN_OPEN)]} {
+  foreach item [split $::env(FLOORPLAN_OPEN) ,] {
+    if {[string trim $item] ne ""} {
+      lappend open_items [string trim $item]
+    }
+  }
+}
 set open_seen {}
 set counts [dict create PASS 0 FAIL 0 OPEN 0 SKIP 0]
 set handle [open $::env(CHECK_REPORT) w]
