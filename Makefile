@@ -466,17 +466,17 @@ compare_models: $(VIEW_MODELS) $(VIEW_SDCS) $(foreach corner,$(VIEW_CORNERS),$(V
 # COMMITTED VIEWS
 # The abstract and each mode's SS and FF models are committed under views/, copied from
 # a build of the signed-off layout by this target.
-COMMITTED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
-COMMITTED_VIEWS = $(DESIGN).lef $(COMMITTED_MODELS)
-views_commit: views
-	@mkdir -p views
-	@for view in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$view views/$$view; echo "views/$$view"; done
-
-# Another build's models are committed beside release 1.0's under a name of their own.
+# Revision 2's and the grade's models are committed beside them under names of their own.
 # $(1) the build's view folder, $(2) the name
+COMMITTED_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
 define commit_models
 	@for file in $(COMMITTED_MODELS); do cp $(1)/$$file views/$(2)_$${file#$(DESIGN)_}; echo "views/$(2)_$${file#$(DESIGN)_}"; done
 endef
+
+views_commit: views
+	@mkdir -p views
+	cp $(VIEW_DIR)/$(DESIGN).lef views/$(DESIGN).lef
+	$(call commit_models,$(VIEW_DIR),$(DESIGN))
 
 # HAND-OFF CHECKSUMS
 # The sha256 of every hand-off view and of the final DEF, so that a later rebuild can be
