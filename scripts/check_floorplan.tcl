@@ -637,8 +637,9 @@ foreach variant $allowed_lags {
 set open_items {}
 if {[info exists ::env(FLOORPLAN_OPEN)]} {
   foreach item [split $::env(FLOORPLAN_OPEN) ,] {
-    if {[string trim $item] ne ""} {
-      lappend open_items [string trim $item]
+    set item [string trim $item]
+    if {$item ne ""} {
+      lappend open_items $item
     }
   }
 }
