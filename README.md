@@ -233,9 +233,9 @@ request one boundary later, as the interface specification says. The commit path
 revision 2's, unchanged by the grade. With the bench at 1.0 ns the grade's RTL passes
 all twelve runs, with 100% line and 99.1% branch coverage and mutants at 93.3% and
 95% (the same three survivors as release 1.1). Figures below come from run 017, the
-grade's build, own checks and sign-off at commit 80a4291 in the working build, and
-run 019 gave the same layout and sign-off figures from a clean clone
-([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)); the trial
+grade's build, own checks and sign-off at commit 80a4291 in the working build
+([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)), and run 019
+gave the same layout and sign-off figures from a clean clone; the trial
 that fixed the change set is run 016, and the timing correlation with sign-off run 015.
 Run 019 ([runs/019-make-signoff-clean-clone-b088a74.rst](runs/019-make-signoff-clean-clone-b088a74.rst))
 ran `make signoff` as one command from a clean clone of b088a74 in 169 minutes, exit
