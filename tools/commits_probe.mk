@@ -1,0 +1,42 @@
+# COMMIT TIMELINE PROBE
+# Runs the bench's commits test with tests/commits_probe/commits_probe.sv as a second top,
+# once for each clk_a period in COMMITS_PROBE_PERIODS, on the RTL in RTL_SOURCES with the
+# bench in COMMITS_PROBE_BENCH and the model in SIM_MODEL. scripts/commits_probe.py then
+# reads every log. poppy exits 1 when the bench fails, so a run's status is only kept;
+# the script fails a run that has no verdict or no timeline. The runs go side by side,
+# THREADS at a time, one thread each.
+COMMITS_PROBE_DIR = $(abspath $(BUILD_DIR))/commits_probe
+COMMITS_PROBE_PERIODS ?= 0.832 0.840 0.850 0.854 0.856 0.858 0.860 0.862 0.864 0.866 0.870 0.880 1.000
+COMMITS_PROBE_SEED ?= 5
+COMMITS_PROBE_BENCH ?= tb/corr_slice_tb.sv
+COMMITS_PROBE_TIMEOUT_S ?= 300
+COMMITS_PROBE_LOGS = $(addprefix $(COMMITS_PROBE_DIR)/run_,$(addsuffix /sim.log,$(COMMITS_PROBE_PERIODS)))
+
+.PHONY: commits_probe commits_probe_runs
+commits_probe:
+	@rm -rf $(COMMITS_PROBE_DIR)
+	@$(MAKE) --no-print-directory -j $(THREADS) commits_probe_runs
+	python3 scripts/commits_probe.py $(COMMITS_PROBE_LOGS) --out $(COMMITS_PROBE_DIR)/commits_probe.txt
+
+commits_probe_runs: $(COMMITS_PROBE_LOGS)
+
+$(COMMITS_PROBE_DIR)/files.f:
+	@test -n "$(RTL_SOURCES)" || { echo "commits_probe: no RTL"; exit 1; }
+	@test -n "$(SIM_RVT_MODELS)" || { echo "commits_probe: no cell models in $(CELL_MODELS)"; exit 1; }
+	@for file in $(SIM_RTL) $(abspath $(SIM_MODEL) $(COMMITS_PROBE_BENCH)); do \
+	  test -s $$file || { echo "commits_probe: missing $$file"; exit 1; }; done
+	@mkdir -p $(@D)
+	@for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v \
+	  > $(@D)/cells_$$vt.v; done
+	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) \
+	  $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v $(@D)/cells_L.v $(@D)/cells_SL.v \
+	  $(SIM_MACROS) $(SIM_RTL) $(abspath $(SIM_MODEL) $(COMMITS_PROBE_BENCH) \
+	  tests/commits_probe/commits_probe.sv) > $@
+
+$(COMMITS_PROBE_DIR)/run_%/sim.log: $(COMMITS_PROBE_DIR)/files.f
+	@mkdir -p $(@D)
+	@echo "commits_probe $* ns: $@"
+	@cd $(@D) && status=0; timeout $(COMMITS_PROBE_TIMEOUT_S) $(POPPY_SIM) -f $< --top corr_slice_tb \
+	  --top commits_probe --seed 1 +test=commits +seed=$(COMMITS_PROBE_SEED) +period_ns=$* > sim.log 2>&1 \
+	  || status=$$?; echo "exit $$status" > status.txt; \
+	  case $$status in 0|1) ;; *) echo "commits_probe $* ns: the simulator ended with status $$status"; exit 1;; esac
