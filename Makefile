@@ -527,6 +527,12 @@ $(SDF_DIR)/leaves.svh: $(SDF_DB) scripts/clock_leaves.tcl $(FLOW_DIR)/settings.t
 
 include tools/switch_sdf.mk
 
+# COMMIT TIMELINE PROBE
+# The bench's commits run at several clk_a periods, with the commit handshake's events
+# written beside it (make fast_commits_probe for the 1.2 GHz grade). It is a measurement
+# for the run records, not one of the own checks.
+include tools/commits_probe.mk
+
 # REVISION 2
 include eco/eco.mk
 

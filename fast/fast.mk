@@ -50,7 +50,12 @@ FAST_SIM_ARGS = SIM_MODEL=$(FAST_SRC)/model/corr_model.sv SIM_PLUSARGS="+clk_a_h
   SWITCH_SDF_PLUSARGS="+clk_a_half_ns=0.416 +half_period_ps=416 +phase_floor_ps=408" \
   SWITCH_SDF_TABLE_ARGS="--half-period-ps 416 --floor-ps 408"
 
-.PHONY: fast_checks fast_signoff
+.PHONY: fast_checks fast_signoff fast_commits_probe
+# The bench's commits run on the grade's RTL, bench and model at several periods
+fast_commits_probe: fast_src
+	$(MAKE) --no-print-directory commits_probe $(FAST_ARGS) $(FAST_RTL_ARG) SIM_MODEL=$(FAST_SRC)/model/corr_model.sv \
+	  COMMITS_PROBE_BENCH=$(FAST_SRC)/tb/corr_slice_tb.sv
+
 fast_checks: fast_src
 	$(MAKE) --no-print-directory fast_own_checks $(FAST_SIM_ARGS)
 
