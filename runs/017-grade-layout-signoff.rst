@@ -120,6 +120,10 @@ the RTL run (seed 5) gave this sequence::
     2804.256 ns  boundary, end of the second set's first integration
     2827.700 ns  the bench's next COMMIT raises the request
 
+(Run 020 corrects the account below: ``BUSY`` was already 0 at the bench's first poll,
+and the 630 ns of register accesses from the second commit to the third decide the
+time.)
+
 The run expects the third set at the boundary after the second set's first
 integration. At 0.832 ns that integration lasts 213 ns, and the bench's own register
 accesses after ``BUSY`` falls take 180 ns, so the request arrives 23 ns after the

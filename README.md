@@ -110,6 +110,7 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make fast_signoff` | the 1.2 GHz grade: its build under `build/fast`, views, own checks and the sign-off of `signoff/corr_slice_fast.toml` |
 | `make fast_TARGET` | any target of this table on the grade's build, for example `make fast_place` or `make fast_worst_paths` |
 | `make fast_endpoint_classes` | failing setup endpoints of the grade's placement by path class |
+| `make fast_commits_probe` | the bench's commits run on the grade's RTL at 13 `clk_a` periods, with the commit handshake's events and a table of when the later commit reaches the core (run 020); a measurement, not an own check |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 | `make ir_estimate IR_POWER=...` | static drop of the grid, split by layer, at the instance powers of a sign-off run |
 
@@ -226,11 +227,16 @@ release 1.0's final DEF. The plan's section on the grade is in
 **The grade is not signed off.** Its sign-off reads SIGNOFF OPEN (28 checks pass in
 run 019, and every failing item stands in `signoff/pending`): the locked bench's `commits` run fails at 0.832 ns on the
 RTL and both netlists, and coverage and mutants, which need every run to pass, are not
-measured. The run expects a commit written after `BUSY` falls to be taken at the next
-boundary of a 256-cycle integration; at 0.832 ns that integration lasts 213 ns, and the
-bench's own register accesses after `BUSY` falls take 180 ns, so the core takes the
-request one boundary later, as the interface specification says. The commit path is
-revision 2's, unchanged by the grade. With the bench at 1.0 ns the grade's RTL passes
+measured. The run expects a commit written after `BUSY` falls to be taken at the end of
+a one-dump integration (256 `clk_core` cycles). Between its two commits the bench makes
+seven register accesses of 90 ns each, whose acknowledge timing the interface
+specification fixes, and `BUSY` is already 0 at its first poll, so at 0.832 ns the
+request reaches the core 24.1 ns after the integration ends and the core takes it one
+boundary later, as the interface specification says. Run 020
+([runs/020-commits-probe.rst](runs/020-commits-probe.rst), `make fast_commits_probe`)
+finds the run failing from 0.854 ns down and passing from 0.864 ns up, with the same
+table on revision 2's RTL; it corrects run 017's account, which put the delay after the
+fall of `BUSY`. The commit path is revision 2's, unchanged by the grade. With the bench at 1.0 ns the grade's RTL passes
 all twelve runs, with 100% line and 99.1% branch coverage and mutants at 93.3% and
 95% (the same three survivors as release 1.1). Figures below come from run 017, the
 grade's build, own checks and sign-off at commit 80a4291 in the working build
@@ -262,7 +268,7 @@ that f65d601 mended.
 | Routing layers | M1 to M7, supply M8 and M9 | met | sign-off `routing` | met |
 | Final netlist equal to the RTL | equivalent | equivalent | sign-off `equiv`, `rtl` | met |
 | Lags, products per cycle | 64, 512 | 64, 512 | bench workload | met |
-| Bench at 0.832 ns on RTL and both netlists | every run | 11 of 12; `commits` fails on each | sign-off `bench`, `gatesim` | missed (`signoff/pending`) |
+| Bench at 0.832 ns on RTL and both netlists | every run | 11 of 12; `commits` fails on each (passes from 0.864 ns, run 020) | sign-off `bench`, `gatesim` | missed (`signoff/pending`) |
 | Coverage, mutants | 90%; 85% / 70% | not measured at 0.832 ns; at 1.0 ns 100% / 99.1% and 93.3% / 95% | sign-off | open (`signoff/pending`) |
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 416 ps, model match | shortest phase 416 ps, frames match | `make fast_sims` | met |
 | Mode switch with SS and FF delays, 8 `clk_b` phases | each pin against its own steady phase, which is >= 408 ps | 16 of 16 runs pass; shortest steady phase 412.6 ps (SS) and 412.0 ps (FF) | `make fast_switch_sdf` | met |
