@@ -36,7 +36,7 @@ $(COMMITS_PROBE_DIR)/files.f:
 $(COMMITS_PROBE_DIR)/run_%/sim.log: $(COMMITS_PROBE_DIR)/files.f
 	@mkdir -p $(@D)
 	@echo "commits_probe $* ns: $@"
-	@cd $(@D) && status=0; timeout $(COMMITS_PROBE_TIMEOUT_S) $(POPPY_SIM) -f $< --top corr_slice_tb \
+	@cd $(@D) && status=0; timeout $(COMMITS_PROBE_TIMEOUT_S) $(POPPY_SIM) --threads 1 -f $< --top corr_slice_tb \
 	  --top commits_probe --seed 1 +test=commits +seed=$(COMMITS_PROBE_SEED) +period_ns=$* > sim.log 2>&1 \
 	  || status=$$?; echo "exit $$status" > status.txt; \
 	  case $$status in 0|1) ;; *) echo "commits_probe $* ns: the simulator ended with status $$status"; exit 1;; esac
