@@ -11,7 +11,8 @@ logs the register port, the commit handshake and the dump boundaries, and
 bench and model (``make rev2_src``, then ``make commits_probe BUILD_DIR=build/rev2
 RTL_SOURCES=... SIM_MODEL=build/rev2/src/model/corr_model.sv
 COMMITS_PROBE_BENCH=build/rev2/src/tb/corr_slice_tb.sv``) gave the same table to the
-picosecond. Each run took about a second.
+picosecond. Each run took about a second. At acd8fd1, which pins each simulation to
+one thread, the grade's table came out the same.
 
 What the bench does
 -------------------
