@@ -122,16 +122,15 @@ def judge(path, pair):
     if busy_fall > later:
         raise ProbeError(f'{path}: BUSY fell after the later commit was written')
 
-    # The writes that raised the two requests: each request rises at its write's acknowledge
-    writes = [ack for ack in events['ack'] if ack[1] == 1 and ack[2] == COMMIT_ADDRESS]
-    first_write = [ack for ack in writes if abs(ack[0] - earlier) < 1e-6]
-    last_write = [ack for ack in writes if abs(ack[0] - later) < 1e-6]
-    if not first_write or not last_write:
-        raise ProbeError(f'{path}: a commit request without its COMMIT write acknowledge')
-    accesses = [access for access in events['access']]
-    first_access = last_at_or_before([a[0] for a in accesses], earlier, 'access', path)
-    last_access = last_at_or_before([a[0] for a in accesses], later, 'access', path)
-    between = [a for a in accesses if first_access <= a[0] <= last_access]
+    # Each request rises at the acknowledge of the COMMIT write that raised it
+    writes = [ack[0] for ack in events['ack'] if ack[1] == 1 and ack[2] == COMMIT_ADDRESS]
+    for request in (earlier, later):
+        if not any(abs(write - request) < 1e-6 for write in writes):
+            raise ProbeError(f'{path}: a commit request without its COMMIT write acknowledge')
+    access_times = [access[0] for access in events['access']]
+    first_access = last_at_or_before(access_times, earlier, 'access', path)
+    last_access = last_at_or_before(access_times, later, 'access', path)
+    between = [access for access in events['access'] if first_access <= access[0] <= last_access]
 
     status_reads = [ack for ack in events['ack']
                     if ack[1] == 0 and ack[2] == STATUS_ADDRESS and busy_fall < ack[0] <= later]
