@@ -26,12 +26,8 @@ $(COMMITS_PROBE_DIR)/files.f:
 	@for file in $(SIM_RTL) $(abspath $(SIM_MODEL) $(COMMITS_PROBE_BENCH)); do \
 	  test -s $$file || { echo "commits_probe: missing $$file"; exit 1; }; done
 	@mkdir -p $(@D)
-	@for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v \
-	  > $(@D)/cells_$$vt.v; done
-	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) \
-	  $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v $(@D)/cells_L.v $(@D)/cells_SL.v \
-	  $(SIM_MACROS) $(SIM_RTL) $(abspath $(SIM_MODEL) $(COMMITS_PROBE_BENCH) \
-	  tests/commits_probe/commits_probe.sv) > $@
+	$(call sim_file_list,$(@D),,$(SIM_MACROS) $(SIM_RTL) $(abspath $(SIM_MODEL) $(COMMITS_PROBE_BENCH) \
+	  tests/commits_probe/commits_probe.sv))
 
 $(COMMITS_PROBE_DIR)/run_%/sim.log: $(COMMITS_PROBE_DIR)/files.f
 	@mkdir -p $(@D)

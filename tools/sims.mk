@@ -18,6 +18,14 @@ SIM_MODEL ?= model/corr_model.sv
 # The kit models its RVT cells only. LVT and SLVT cells share their logic, so renamed
 # copies of the RVT models stand in for them, made for each run. The copies skip the
 # primitives, which the RVT files define once for all.
+# $(1) folder (absolute), $(2) more include folders, $(3) the files after the cells
+define sim_file_list
+	@for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v \
+	  > $(1)/cells_$$vt.v; done
+	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDE_DIRS) $(2)) \
+	  $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v $(1)/cells_L.v $(1)/cells_SL.v $(3) > $(1)/files.f
+endef
+
 # $(1) run name, $(2) bench top, $(3) bench file, $(4) design files, $(5) pass line, $(6) options
 # A run passes only if the simulator ends normally and the last line of its log is the pass line,
 # alone or followed by a colon and the run's counts.
@@ -26,11 +34,7 @@ define simulate
 	@for file in $(4); do test -s $$file || { echo "$(1): missing $$file"; exit 1; }; done
 	@test -n "$(SIM_RVT_MODELS)" || { echo "$(1): no cell models in $(CELL_MODELS)"; exit 1; }
 	@mkdir -p $(SIM_DIR)/$(1)
-	@for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v \
-	  > $(SIM_DIR)/$(1)/cells_$$vt.v; done
-	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) \
-	  $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v $(SIM_DIR)/$(1)/cells_L.v $(SIM_DIR)/$(1)/cells_SL.v \
-	  $(filter-out $(4),$(SIM_MACROS)) $(4) $(abspath $(SIM_MODEL)) $(abspath $(3)) > $(SIM_DIR)/$(1)/files.f
+	$(call sim_file_list,$(SIM_DIR)/$(1),,$(filter-out $(4),$(SIM_MACROS)) $(4) $(abspath $(SIM_MODEL)) $(abspath $(3)))
 	@echo "$(1): $(SIM_DIR)/$(1)/sim.log"
 	@status=0; cd $(SIM_DIR)/$(1) && timeout $(SIM_TIMEOUT_S) $(POPPY_SIM) -f files.f --top $(2) --seed $(SIM_SEED) \
 	  $(6) $(SIM_PLUSARGS) > sim.log 2>&1 || status=$$?; \

@@ -32,12 +32,8 @@ switch_sdf_runs: $(addprefix $(SDF_DIR)/run_,$(addsuffix /sim.log,$(SWITCH_SDF_R
 $(SDF_DIR)/files.f: $(SIM_RVT_MODELS) $(SIM_MACROS) FORCE
 	@test -n "$(SIM_RVT_MODELS)" || { echo "switch_sdf: no cell models in $(CELL_MODELS)"; exit 1; }
 	@mkdir -p $(@D)
-	@for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v \
-	  > $(SDF_DIR)/cells_$$vt.v; done
-	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDE_DIRS) $(abspath $(SDF_DIR))) \
-	  $(SIM_RVT_MODELS) $(CELL_MODELS)/empty.v $(abspath $(SDF_DIR))/cells_L.v $(abspath $(SDF_DIR))/cells_SL.v \
-	  $(SIM_MACROS) $(abspath $(SDF_NETLIST)) $(abspath $(SIM_MODEL) tests/switch/switch_tb.sv \
-	  tests/switch_sdf/switch_sdf_probe.sv) > $@
+	$(call sim_file_list,$(abspath $(SDF_DIR)),$(abspath $(SDF_DIR)),$(SIM_MACROS) $(abspath $(SDF_NETLIST)) \
+	  $(abspath $(SIM_MODEL) tests/switch/switch_tb.sv tests/switch_sdf/switch_sdf_probe.sv))
 
 # Every run writes its log, pass or fail, and the table judges them all.
 $(foreach run,$(SWITCH_SDF_RUNS),$(eval $(SDF_DIR)/run_$(run)/sim.log: $(SDF_DIR)/$(DESIGN)_$(firstword $(subst _, ,$(run))).sdf))
