@@ -415,9 +415,9 @@ cycles, 213 ns at 833 ps) before it ends, which the register port's turnaround
 does not allow at this period. A driver that needs a commit at a given boundary
 must allow for the port's turnaround in nanoseconds, not in cycles. Each register
 access of the bench takes nine ``clk_cfg`` cycles (90 ns), and the bench makes
-seven of them between its two commits; run 020 finds its run passing from a
-``clk_a`` period of 0.864 ns and failing from 0.854 ns down, on the grade's RTL and
-on revision 2's alike.
+seven of them between its two commits; run 020 finds its run passing at each
+tested ``clk_a`` period from 0.864 to 1.0 ns and failing at each from 0.832 to
+0.854 ns, on the grade's RTL and on revision 2's alike.
 
 Scan
 ----

@@ -234,8 +234,8 @@ specification fixes, and `BUSY` is already 0 at its first poll, so at 0.832 ns t
 request reaches the core 24.1 ns after the integration ends and the core takes it one
 boundary later, as the interface specification says. Run 020
 ([runs/020-commits-probe.rst](runs/020-commits-probe.rst), `make fast_commits_probe`)
-finds the run failing from 0.854 ns down and passing from 0.864 ns up, with the same
-table on revision 2's RTL; it corrects run 017's account, which put the delay after the
+finds the run failing at each tested period from 0.832 to 0.854 ns and passing at each
+from 0.864 to 1.0 ns, with the same table on revision 2's RTL; it corrects run 017's account, which put the delay after the
 fall of `BUSY`. The commit path is revision 2's, unchanged by the grade. With the bench at 1.0 ns the grade's RTL passes
 all twelve runs, with 100% line and 99.1% branch coverage and mutants at 93.3% and
 95% (the same three survivors as release 1.1). Figures below come from run 017, the
