@@ -1283,16 +1283,47 @@ module corr_slice_tb;
     int offset;
     int measured;
     int offsets[12];
+    realtime start;
+    real cfg_period;
+    real access_ns;
+    real lead_ns;
+    longint lead;
     valid_mode = 1;
     ready_mode = 0;
 
-    // Second COMMIT while BUSY is refused, the first is still taken
-    s0 = make_set(1, 0, 0, 2, 3, 9, 1);
+    // Second COMMIT while BUSY is refused, the first is still taken. The first set's
+    // four-dump integrations are longer than the lead below at every clk_a period
+    // from 0.55 ns up, so no boundary of it falls between the earlier COMMIT and the
+    // boundary where the core takes it.
+    s0 = make_set(1, 0, 0, 4, 3, 9, 1);
     commit_set(s0);
     wait_frames_of(s0.id, 1, 4000);
     s1 = make_set(1, 0, 0, 1, 3, 9, 1);
+    cfg_period = 2.0 * cfg_half_period;
+    start = $realtime;
     write_staged(s1);
-    place_before_boundary(s0, 350);
+    // Six writes back to back take six accesses of whole clk_cfg cycles, give or take
+    // the half cycle to the first request
+    access_ns = cfg_period * $floor(($realtime - start) / (6.0 * cfg_period) + 0.5);
+    // Lead of the earlier COMMIT write before the boundary where the core takes it
+    // (B), from the access time A, the clk_a period T and the clk_cfg period P, counted
+    // from the write's request. The later COMMIT write starts seven accesses after the
+    // earlier one: STATUS, INT_LEN, the refused COMMIT, STATUS, INT_LEN and one STATUS
+    // poll come between.
+    // - The later request is written at its acknowledge, 2.5 P into its access, and
+    //   seen by the core two cycles later, no later than the end of the one-dump
+    //   integration, B + 256 T: lead >= 7 A + 2.5 P - 254 T.
+    // - The poll, six accesses on, takes STATUS at its acknowledge and must read BUSY 0.
+    //   BUSY falls when the acknowledge has gone round: the take 16 cycles after B,
+    //   then two crossings to clk_cfg and one to the core, about 4 P + 2 T:
+    //   lead <= 6 A - 1.5 P - 18 T.
+    // The lead is the middle of the two, 6.5 A + 0.5 P - 136 T, plus half a clk_cfg
+    // cycle for the wait from the call to the request.
+    lead_ns = 6.5 * access_ns + cfg_period - 136.0 * period_a;
+    lead = longint'($ceil(lead_ns / period_a));
+    boundary = next_boundary(s0, lead + 1);
+    while (v_now() < boundary - lead)
+      wait_edges(1);
     commit_staged(s1);
     read_status(status);
     if (!status[0])
