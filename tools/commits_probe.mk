@@ -10,13 +10,14 @@ COMMITS_PROBE_PERIODS ?= 0.832 0.840 0.850 0.854 0.856 0.858 0.860 0.862 0.864 0
 COMMITS_PROBE_SEED ?= 5
 COMMITS_PROBE_BENCH ?= tb/corr_slice_tb.sv
 COMMITS_PROBE_TIMEOUT_S ?= 300
+COMMITS_PROBE_ARGS ?=
 COMMITS_PROBE_LOGS = $(addprefix $(COMMITS_PROBE_DIR)/run_,$(addsuffix /sim.log,$(COMMITS_PROBE_PERIODS)))
 
 .PHONY: commits_probe commits_probe_runs
 commits_probe:
 	@rm -rf $(COMMITS_PROBE_DIR)
 	@$(MAKE) --no-print-directory -j $(THREADS) commits_probe_runs
-	python3 scripts/commits_probe.py $(COMMITS_PROBE_LOGS) --out $(COMMITS_PROBE_DIR)/commits_probe.txt
+	python3 scripts/commits_probe.py $(COMMITS_PROBE_LOGS) --out $(COMMITS_PROBE_DIR)/commits_probe.txt $(COMMITS_PROBE_ARGS)
 
 commits_probe_runs: $(COMMITS_PROBE_LOGS)
 
@@ -36,3 +37,24 @@ $(COMMITS_PROBE_DIR)/run_%/sim.log: $(COMMITS_PROBE_DIR)/files.f
 	  --top commits_probe --seed 1 +test=commits +seed=$(COMMITS_PROBE_SEED) +period_ns=$* > sim.log 2>&1 \
 	  || status=$$?; echo "exit $$status" > status.txt; \
 	  case $$status in 0|1) ;; *) echo "commits_probe $* ns: the simulator ended with status $$status"; exit 1;; esac
+
+# PLANTED FAULT
+# The same run on a copy of the RTL with tests/commits_probe/late_take.patch, at each
+# period of COMMITS_FAULT_PERIODS. With --fault the script passes a run only if the
+# core's synchronizer saw the later request in time and the bench failed the run as a
+# missed boundary.
+COMMITS_FAULT_DIR = $(abspath $(BUILD_DIR))/commits_fault
+COMMITS_FAULT_PERIODS ?= 0.800 0.832 1.000
+COMMITS_FAULT_PATCH = tests/commits_probe/late_take.patch
+
+.PHONY: commits_fault
+commits_fault:
+	@test -n "$(RTL_SOURCES)" || { echo "commits_fault: no RTL"; exit 1; }
+	@rm -rf $(COMMITS_FAULT_DIR)
+	@mkdir -p $(COMMITS_FAULT_DIR)/src/rtl
+	@cp $(RTL_SOURCES) $(COMMITS_FAULT_DIR)/src/rtl/
+	@patch -p1 -s --no-backup-if-mismatch --fuzz=0 -d $(COMMITS_FAULT_DIR)/src < $(COMMITS_FAULT_PATCH) \
+	  || { echo "commits_fault: $(COMMITS_FAULT_PATCH) does not apply"; exit 1; }
+	$(MAKE) --no-print-directory commits_probe COMMITS_PROBE_DIR=$(COMMITS_FAULT_DIR)/probe \
+	  RTL_SOURCES="$$(ls $(COMMITS_FAULT_DIR)/src/rtl/*.v | sort | tr '\n' ' ')" \
+	  COMMITS_PROBE_PERIODS="$(COMMITS_FAULT_PERIODS)" COMMITS_PROBE_ARGS=--fault
