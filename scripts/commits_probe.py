@@ -24,6 +24,11 @@ For that pair (--pair, the 1-based number of the earlier commit) the table gives
 The run's verdict is the bench's own last line. A run whose late figure and verdict
 disagree fails the table, as does a run with no verdict, a missing event or a line that
 this script does not read.
+
+With --fault the runs are of RTL with a planted fault that makes the core take an
+in-time commit one boundary late (tests/commits_probe/late_take.patch). Each run must
+then be one that the synchronizer saw in time (late 0 or less) and that the bench
+failed with one of its two messages for a missed boundary; any other run fails.
 """
 
 import argparse
@@ -100,7 +105,7 @@ def last_at_or_before(times, end, what, path):
     return found
 
 
-def judge(path, pair):
+def judge(path, pair, fault):
     events, verdict = read_run(path)
     period = events['period'][0]
     requests = events['request']
@@ -150,7 +155,7 @@ def judge(path, pair):
 
     late = seen - end
     missed = verdict[0] == 'FAIL' and any(text in verdict[1] for text in MISSED)
-    agrees = (late > 0) == missed
+    agrees = (late <= 0 and missed) if fault else ((late > 0) == missed)
     return {
         'period': period, 'verdict': verdict, 'place': earlier - place_boundary,
         'accesses': len(between) - 1, 'access_ns': later - earlier, 'polls': polls, 'poll': poll,
@@ -174,6 +179,8 @@ def main():
     parser.add_argument('logs', nargs='+', help='simulation logs, one per period')
     parser.add_argument('--pair', type=int, default=2, help='1-based number of the earlier commit')
     parser.add_argument('--out', help='also write the table here')
+    parser.add_argument('--fault', action='store_true',
+                        help='the RTL has the planted late-take fault: each run must be in time and failed')
     args = parser.parse_args()
 
     rows = []
@@ -183,7 +190,7 @@ def main():
             failures.append(f'{path}: no log')
             continue
         try:
-            rows.append((path, judge(path, args.pair)))
+            rows.append((path, judge(path, args.pair, args.fault)))
         except ProbeError as error:
             failures.append(str(error))
     rows.sort(key=lambda row: row[1]['period'])
@@ -193,7 +200,10 @@ def main():
         lines.append(f"{row['period']:.4f} {row['verdict'][0]} {row['place']:.1f} {row['accesses']} "
                      f"{row['access_ns']:.1f} {row['polls']} {row['poll']:.1f} {row['window']:.1f} {signed(row['late'])} "
                      f"{'yes' if row['agrees'] else 'NO'}")
-        if not row['agrees']:
+        if not row['agrees'] and args.fault:
+            failures.append(f"{path}: with the planted fault, late {signed(row['late'])} ns and the bench says "
+                            f"{row['verdict'][0]} {row['verdict'][1]}".rstrip())
+        elif not row['agrees']:
             failures.append(f"{path}: late {signed(row['late'])} ns but the bench says "
                             f"{row['verdict'][0]} {row['verdict'][1]}".rstrip())
     if rows:
