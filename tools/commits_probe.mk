@@ -6,7 +6,7 @@
 # the script fails a run that has no verdict or no timeline. The runs go side by side,
 # THREADS at a time, one thread each.
 COMMITS_PROBE_DIR = $(abspath $(BUILD_DIR))/commits_probe
-COMMITS_PROBE_PERIODS ?= 0.832 0.840 0.850 0.854 0.856 0.858 0.860 0.862 0.864 0.866 0.870 0.880 1.000
+COMMITS_PROBE_PERIODS ?= 0.800 0.810 0.820 0.832 0.840 0.850 0.854 0.856 0.858 0.860 0.862 0.864 0.866 0.870 0.880 1.000
 COMMITS_PROBE_SEED ?= 5
 COMMITS_PROBE_BENCH ?= tb/corr_slice_tb.sv
 COMMITS_PROBE_TIMEOUT_S ?= 300
@@ -21,14 +21,19 @@ commits_probe:
 
 commits_probe_runs: $(COMMITS_PROBE_LOGS)
 
-$(COMMITS_PROBE_DIR)/files.f:
-	@test -n "$(RTL_SOURCES)" || { echo "commits_probe: no RTL"; exit 1; }
-	@test -n "$(SIM_RVT_MODELS)" || { echo "commits_probe: no cell models in $(CELL_MODELS)"; exit 1; }
+# The file list of a probe run: the RTL, the model, the bench and the probe's top
+define probe_files
+	@test -n "$(RTL_SOURCES)" || { echo "probe: no RTL"; exit 1; }
+	@test -n "$(SIM_RVT_MODELS)" || { echo "probe: no cell models in $(CELL_MODELS)"; exit 1; }
 	@for file in $(SIM_RTL) $(abspath $(SIM_MODEL) $(COMMITS_PROBE_BENCH)); do \
-	  test -s $$file || { echo "commits_probe: missing $$file"; exit 1; }; done
+	  test -s $$file || { echo "probe: missing $$file"; exit 1; }; done
 	@mkdir -p $(@D)
 	$(call sim_file_list,$(@D),,$(SIM_MACROS) $(SIM_RTL) $(abspath $(SIM_MODEL) $(COMMITS_PROBE_BENCH) \
 	  tests/commits_probe/commits_probe.sv))
+endef
+
+$(COMMITS_PROBE_DIR)/files.f:
+	$(probe_files)
 
 $(COMMITS_PROBE_DIR)/run_%/sim.log: $(COMMITS_PROBE_DIR)/files.f
 	@mkdir -p $(@D)
@@ -58,3 +63,34 @@ commits_fault:
 	$(MAKE) --no-print-directory commits_probe COMMITS_PROBE_DIR=$(COMMITS_FAULT_DIR)/probe \
 	  RTL_SOURCES="$$(ls $(COMMITS_FAULT_DIR)/src/rtl/*.v | sort | tr '\n' ' ')" \
 	  COMMITS_PROBE_PERIODS="$(COMMITS_FAULT_PERIODS)" COMMITS_PROBE_ARGS=--fault
+
+# LEADS OF THE OTHER RUNS
+# The bench's runs that place register traffic by a lead in clk_core cycles before a
+# boundary (LEADS_PROBE_TESTS), each at every period of LEADS_PROBE_PERIODS and seed of
+# LEADS_PROBE_SEEDS, with the same probe top; scripts/leads_probe.py reads every log.
+LEADS_PROBE_DIR = $(abspath $(BUILD_DIR))/leads_probe
+LEADS_PROBE_TESTS ?= core_reset regs resets
+LEADS_PROBE_PERIODS ?= 0.800 0.832 1.000
+LEADS_PROBE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
+LEADS_PROBE_LOGS = $(foreach test,$(LEADS_PROBE_TESTS),$(foreach period,$(LEADS_PROBE_PERIODS),\
+  $(foreach seed,$(LEADS_PROBE_SEEDS),$(LEADS_PROBE_DIR)/$(test)/run_$(period)_$(seed)/sim.log)))
+
+.PHONY: leads_probe leads_probe_runs
+leads_probe:
+	@rm -rf $(LEADS_PROBE_DIR)
+	@$(MAKE) --no-print-directory -j $(THREADS) leads_probe_runs
+	python3 scripts/leads_probe.py $(LEADS_PROBE_LOGS) --out $(LEADS_PROBE_DIR)/leads_probe.txt
+
+leads_probe_runs: $(LEADS_PROBE_LOGS)
+
+$(LEADS_PROBE_DIR)/files.f:
+	$(probe_files)
+
+$(LEADS_PROBE_DIR)/%/sim.log: $(LEADS_PROBE_DIR)/files.f
+	@mkdir -p $(@D)
+	@cd $(@D) && run=$$(basename $(@D)); period=$${run#run_}; period=$${period%_*}; seed=$${run##*_}; \
+	  test=$$(basename $$(dirname $(@D))); status=0; \
+	  timeout $(COMMITS_PROBE_TIMEOUT_S) $(POPPY_SIM) --threads 1 -f $< --top corr_slice_tb --top commits_probe \
+	  --seed 1 +test=$$test +seed=$$seed +period_ns=$$period > sim.log 2>&1 || status=$$?; \
+	  echo "exit $$status" > status.txt; \
+	  case $$status in 0|1) ;; *) echo "leads_probe $*: the simulator ended with status $$status"; exit 1;; esac
