@@ -50,10 +50,15 @@ FAST_SIM_ARGS = SIM_MODEL=$(FAST_SRC)/model/corr_model.sv SIM_PLUSARGS="+clk_a_h
   SWITCH_SDF_PLUSARGS="+clk_a_half_ns=0.416 +half_period_ps=416 +phase_floor_ps=408" \
   SWITCH_SDF_TABLE_ARGS="--half-period-ps 416 --floor-ps 408"
 
-.PHONY: fast_checks fast_signoff fast_commits_probe fast_commits_fault
+.PHONY: fast_checks fast_signoff fast_commits_probe fast_commits_fault fast_leads_probe
 # The bench's commits run on the grade's RTL, bench and model at several periods
 fast_commits_probe: fast_src
 	$(MAKE) --no-print-directory commits_probe $(FAST_ARGS) $(FAST_RTL_ARG) SIM_MODEL=$(FAST_SRC)/model/corr_model.sv \
+	  COMMITS_PROBE_BENCH=$(FAST_SRC)/tb/corr_slice_tb.sv
+
+# The other runs that place register traffic before a boundary, on the grade's RTL
+fast_leads_probe: fast_src
+	$(MAKE) --no-print-directory leads_probe $(FAST_ARGS) $(FAST_RTL_ARG) SIM_MODEL=$(FAST_SRC)/model/corr_model.sv \
 	  COMMITS_PROBE_BENCH=$(FAST_SRC)/tb/corr_slice_tb.sv
 
 # The same run on the grade's RTL with the planted late-take fault: the bench must fail it

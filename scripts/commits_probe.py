@@ -18,6 +18,8 @@ For that pair (--pair, the 1-based number of the earlier commit) the table gives
            the time of its fall did not hold the bench back
   poll     how long BUSY had been 0 when the first STATUS read after its fall sampled it
   window   from the earlier commit's request to the end of its set's integration
+  fall     BUSY's fall after the boundary at which the earlier commit was taken
+  seen     the core's sight of the later request after the request rose
   late     the core's sight of the later request after that end; the bench expects
            it before the end (late < 0)
 
@@ -52,7 +54,7 @@ class ProbeError(Exception):
 
 def read_run(path):
     events = {name: [] for name in ('period', 'access', 'ack', 'request', 'busy_fall',
-                                    'seen', 'take', 'boundary')}
+                                    'seen', 'take', 'boundary', 'reset')}
     verdict = None
     with open(path, encoding='utf-8', errors='replace') as log:
         for number, line in enumerate(log, 1):
@@ -69,6 +71,10 @@ def read_run(path):
                     elif name == 'ack':
                         events[name].append((float(fields[0]), int(fields[1]), int(fields[2], 16),
                                              int(fields[3], 16)))
+                    elif name == 'reset':
+                        if len(fields) != 2 or fields[1] not in ('core', 'cfg'):
+                            raise ValueError
+                        events[name].append((float(fields[0]), fields[1]))
                     else:
                         if len(fields) != 1:
                             raise ValueError
@@ -159,7 +165,8 @@ def judge(path, pair, fault):
     return {
         'period': period, 'verdict': verdict, 'place': earlier - place_boundary,
         'accesses': len(between) - 1, 'access_ns': later - earlier, 'polls': polls, 'poll': poll,
-        'window': end - earlier, 'late': late, 'agrees': agrees,
+        'window': end - earlier, 'fall': busy_fall - start, 'seen': seen - later, 'late': late,
+        'agrees': agrees,
         'timeline': [('boundary before the earlier commit', place_boundary),
                      ('earlier commit request', earlier), ('take', take),
                      ('boundary the set was taken at', start), ('BUSY falls', busy_fall),
@@ -195,10 +202,11 @@ def main():
             failures.append(str(error))
     rows.sort(key=lambda row: row[1]['period'])
 
-    lines = ['period_ns verdict place_ns accesses access_ns polls poll_ns window_ns late_ns agrees']
+    lines = ['period_ns verdict place_ns accesses access_ns polls poll_ns window_ns fall_ns seen_ns late_ns agrees']
     for path, row in rows:
         lines.append(f"{row['period']:.4f} {row['verdict'][0]} {row['place']:.1f} {row['accesses']} "
-                     f"{row['access_ns']:.1f} {row['polls']} {row['poll']:.1f} {row['window']:.1f} {signed(row['late'])} "
+                     f"{row['access_ns']:.1f} {row['polls']} {row['poll']:.1f} {row['window']:.1f} "
+                     f"{row['fall']:.1f} {row['seen']:.1f} {signed(row['late'])} "
                      f"{'yes' if row['agrees'] else 'NO'}")
         if not row['agrees'] and args.fault:
             failures.append(f"{path}: with the planted fault, late {signed(row['late'])} ns and the bench says "

@@ -1,10 +1,11 @@
 `timescale 1ns / 1ps
 
 // COMMIT TIMELINE PROBE
-// A second top beside the locked bench (corr_slice_tb) that writes one line per event of
-// the commit handshake, the register port and the integration boundaries, so that
-// scripts/commits_probe.py can tell which of them set the time at which a commit reaches
-// the core. It reads the bench and the slice and drives nothing.
+// A second top beside the bench (corr_slice_tb) that writes one line per event of the
+// commit handshake, the register port, the resets and the integration boundaries, so
+// that scripts/commits_probe.py can tell which of them set the time at which a commit
+// reaches the core, and scripts/leads_probe.py how far the bench's other runs keep their
+// register traffic from a boundary. It reads the bench and the slice and drives nothing.
 //
 //   PROBE period T           clk_core period, measured between two rising edges
 //   PROBE access T W ADDR    reg_req rises (W 1 for a write)
@@ -14,6 +15,7 @@
 //   PROBE seen T             the core's synchronizer passes the request on
 //   PROBE take T             the core takes the set
 //   PROBE boundary T         the core's dump boundary pulse
+//   PROBE reset T KIND       rst_core_n (KIND core) or rst_cfg_n (KIND cfg) falls
 module commits_probe;
 
   realtime last_core_edge = 0;
@@ -60,5 +62,11 @@ module commits_probe;
 
   always @(posedge corr_slice_tb.dut.u_cfg_cross.commit_request_seen)
     $display("PROBE seen %0.3f", $realtime);
+
+  always @(negedge corr_slice_tb.rst_core_n)
+    $display("PROBE reset %0.3f core", $realtime);
+
+  always @(negedge corr_slice_tb.rst_cfg_n)
+    $display("PROBE reset %0.3f cfg", $realtime);
 
 endmodule
