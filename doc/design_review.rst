@@ -403,3 +403,23 @@ not on the design.
      - The specification sets no leakage limit. Leakage at SS and TT is
        reported for both parts with their RVT, LVT and SLVT counts.
      - the grade's release run record and :doc:`integration`
+   * - G11
+     - Found after the build, not by the readings: the bench's ``commits`` run
+       placed its earlier commit by a lead in ``clk_core`` cycles, while the
+       seven register accesses before its later commit take 630 ns of
+       ``clk_cfg`` time. At 0.832 ns the later request reached the core 24.1 ns
+       after the one-dump integration ended, so the core took it one boundary
+       later, as the interface specification says, and the run failed on a
+       correct design (run 020: failing at each tested period from 0.832 to
+       0.854 ns).
+     - high (for the bench)
+     - The run's stimulus derives the lead from the ``clk_a`` period and the
+       measured access time, with four-dump integrations to hold it; every
+       check of the run is unchanged. :doc:`interface` (Commit timing for
+       software) gives the same rule to drivers in ``clk_cfg`` time.
+     - run 021: the run passes at 41 periods from 0.800 to 1.000 ns with the
+       later request 28.3 ns or more inside the integration, and fails on a
+       planted late-take fault at 0.800, 0.832 and 1.000 ns
+       (``make fast_commits_fault``); the bench on the RTL and both netlists of
+       all three levels (release 1.0 and revision 2 at 1.0 ns, the grade at
+       0.832 ns) in the release run

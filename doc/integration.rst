@@ -409,15 +409,20 @@ for release 1.0 in the row. What changes for the chip:
   1.193 and 0.941 mW, with 7,613 LVT and 3,168 SLVT instances against 3,832 and
   2,644 (run 017). The macro figures rest on typical-only models.
 
-The grade is not signed off. The bench's ``commits`` run expects a commit
-written after ``BUSY`` falls to reach a one-dump integration (256 ``clk_core``
-cycles, 213 ns at 833 ps) before it ends, which the register port's turnaround
-does not allow at this period. A driver that needs a commit at a given boundary
-must allow for the port's turnaround in nanoseconds, not in cycles. Each register
-access of the bench takes nine ``clk_cfg`` cycles (90 ns), and the bench makes
-seven of them between its two commits; run 020 finds its run passing at each
-tested ``clk_a`` period from 0.864 to 1.0 ns and failing at each from 0.832 to
-0.854 ns, on the grade's RTL and on revision 2's alike.
+Commits at 833 ps: a ``COMMIT`` is taken at an integration's boundary when its
+acknowledge comes at least two ``clk_core`` cycles (1.7 ns) before it. After the
+boundary that takes a set, ``BUSY`` reads 0 53 to 65 ns later (run 021), so a one-dump
+integration (213 ns at 833 ps, 256 ns at 1000 ps) leaves about 145 ns (190 ns at
+1000 ps) between ``BUSY``'s fall and the last ``COMMIT`` acknowledge that is
+taken at its end. A driver that polls ``STATUS`` with 90 ns accesses needs up to
+180 ns for that, so at 833 ps a driver that changes the set at every integration
+must use integrations of two dumps or more, or write ``COMMIT`` within about
+145 ns of ``BUSY``'s fall; otherwise the new set is taken one boundary later.
+:doc:`interface` (Commit timing for software) gives the rule at both grades. The
+bench's ``commits`` run placed its commits by a lead in ``clk_core`` cycles and
+failed at 0.832 ns on this account (run 020); it now derives the lead from the
+``clk_a`` period and the register access time, and passes at each of 41 periods
+from 0.800 to 1.000 ns (run 021).
 
 Scan
 ----

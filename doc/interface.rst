@@ -496,6 +496,53 @@ Outcomes when requests meet:
      - the ended integration waits in its buffer, the next integration is
        discarded (``OVERRUN`` counts it, sequence gap, flag ``OVERRUN``)
 
+Commit timing for software
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules above are in ``clk_core`` cycles, and a driver works in ``clk_cfg``
+time. In ``clk_cfg`` terms, at each grade:
+
+- **Taken at a boundary.** The commit request rises at the ``clk_cfg`` edge that
+  raises the ``COMMIT`` write's acknowledge, and the core sees it two
+  ``clk_core`` cycles later at most (0.9 to 1.9 ns in run 021). A ``COMMIT``
+  whose acknowledge rises two ``clk_core`` cycles or more before an integration's
+  boundary is taken at that boundary: 1.7 ns at 833 ps, 2 ns at 1000 ps, so one
+  ``clk_cfg`` cycle (10 ns) before the boundary is enough at both grades. A later
+  one is taken at the next boundary.
+- **BUSY after the take.** ``BUSY`` reads 0 from 16 ``clk_core`` cycles after the
+  boundary plus the acknowledge's round trip (two crossings into ``clk_cfg``, one
+  into the core): 53.1 to 65.1 ns after the boundary in run 021, over 41 ``clk_a``
+  periods from 0.80 to 1.0 ns. A ``COMMIT`` written before that is refused.
+- **Back-to-back commits.** A set taken at a boundary runs at least one
+  integration. For a second commit to be taken at the end of that integration,
+  its acknowledge must come after ``BUSY`` falls and two ``clk_core`` cycles
+  before the next boundary:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Integration
+       - 1.2 GHz grade (833 ps)
+       - Release 1.0 and revision 2 (1000 ps)
+     * - One dump (``INT_LEN`` 1)
+       - 213 ns long; about 145 ns from ``BUSY`` falling to the last
+         acknowledge that is still taken
+       - 256 ns long; about 190 ns
+     * - Two dumps (``INT_LEN`` 2)
+       - 426 ns long; about 360 ns
+       - 512 ns long; about 445 ns
+
+  A driver that polls ``STATUS`` and writes ``COMMIT`` after the first read of
+  ``BUSY`` 0 needs up to two accesses from the fall to the ``COMMIT``
+  acknowledge: the poll that sees the fall samples up to one access after it,
+  and the write's acknowledge comes 2.5 ``clk_cfg`` cycles into the next access.
+  With accesses of nine ``clk_cfg`` cycles (90 ns), as the project's bench makes
+  them, that is up to 180 ns, which a one-dump integration holds at 1000 ps but
+  not at 833 ps. At 833 ps a driver that changes the set at every integration
+  must use two dumps or more, or have its ``COMMIT`` acknowledged within about
+  145 ns of ``BUSY``'s fall. Otherwise the second set is taken one boundary
+  later, and the first runs two integrations.
+
 Settle window
 -------------
 
