@@ -529,8 +529,10 @@ include tools/switch_sdf.mk
 
 # COMMIT TIMELINE PROBE
 # The bench's commits run at several clk_a periods, with the commit handshake's events
-# written beside it (make fast_commits_probe for the 1.2 GHz grade). It is a measurement
-# for the run records, not one of the own checks.
+# written beside it (make fast_commits_probe for the 1.2 GHz grade); the same run on RTL
+# with a planted late-take fault, which the bench must fail (commits_fault); and the
+# leads of the core_reset, regs and resets runs before a boundary (leads_probe). They
+# are measurements for the run records, not own checks.
 include tools/commits_probe.mk
 
 # REVISION 2
