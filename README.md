@@ -7,8 +7,8 @@ finished integrations to the FFT and readout engine to the south. It is built fl
 ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with seven register-file macros, and runs in
 three modes on one layout: PLAYBACK (`clk_a`, 1.0 GHz), REALTIME (`clk_b`, 512 MHz)
 and SHIFT (`clk_scan`).
-A 1.2 GHz speed grade on the same outline and pin plan is built beside it (see
-[Release 2.0](#release-20-12-ghz-speed-grade)); it is not signed off.
+A 1.2 GHz speed grade on the same outline and pin plan is built beside it and signed
+off as release 2.0 (see [Release 2.0](#release-20-12-ghz-speed-grade)).
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
@@ -110,7 +110,9 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make fast_signoff` | the 1.2 GHz grade: its build under `build/fast`, views, own checks and the sign-off of `signoff/corr_slice_fast.toml` |
 | `make fast_TARGET` | any target of this table on the grade's build, for example `make fast_place` or `make fast_worst_paths` |
 | `make fast_endpoint_classes` | failing setup endpoints of the grade's placement by path class |
-| `make fast_commits_probe` | the bench's commits run on the grade's RTL at 13 `clk_a` periods, with the commit handshake's events and a table of when the later commit reaches the core (run 020); a measurement, not an own check |
+| `make fast_commits_probe` | the bench's commits run on the grade's RTL at 16 `clk_a` periods from 0.800 to 1.000 ns, with the commit handshake's events and a table of when the later commit reaches the core (runs 020 and 021); a measurement, not an own check |
+| `make fast_commits_fault` | the same run on the grade's RTL with a planted late-take fault, which the bench must fail (run 021) |
+| `make fast_leads_probe` | how far the core_reset, regs and resets runs keep their register traffic from a boundary, at 0.800, 0.832 and 1.000 ns over 20 seeds (run 021) |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 | `make ir_estimate IR_POWER=...` | static drop of the grid, split by layer, at the instance powers of a sign-off run |
 
@@ -224,34 +226,35 @@ release 1.0's final DEF. The plan's section on the grade is in
 
 ![Final layout of the 1.2 GHz grade, 313.4 x 53.2 um](doc/images/layout_fast.png)
 
-**The grade is not signed off.** Its sign-off reads SIGNOFF OPEN (28 checks pass in
-run 019, and every failing item stands in `signoff/pending`): the locked bench's `commits` run fails at 0.832 ns on the
-RTL and both netlists, and coverage and mutants, which need every run to pass, are not
-measured. The run expects a commit written after `BUSY` falls to be taken at the end of
-a one-dump integration (256 `clk_core` cycles). Between its two commits the bench makes
-seven register accesses of 90 ns each, whose acknowledge timing the interface
-specification fixes, and `BUSY` is already 0 at its first poll, so at 0.832 ns the
-request reaches the core 24.1 ns after the integration ends and the core takes it one
-boundary later, as the interface specification says. Run 020
-([runs/020-commits-probe.rst](runs/020-commits-probe.rst), `make fast_commits_probe`)
-finds the run failing at each tested period from 0.832 to 0.854 ns and passing at each
-from 0.864 to 1.0 ns, with the same table on revision 2's RTL; it corrects run 017's account, which put the delay after the
-fall of `BUSY`. The commit path is revision 2's, unchanged by the grade. With the bench at 1.0 ns the grade's RTL passes
-all twelve runs, with 100% line and 99.1% branch coverage and mutants at 93.3% and
-95% (the same three survivors as release 1.1). Figures below come from run 017, the
-grade's build, own checks and sign-off at commit 80a4291 in the working build
-([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)), and run 019
-gave the same layout and sign-off figures from a clean clone; the trial
-that fixed the change set is run 016, and the timing correlation with sign-off run 015.
-Run 019 ([runs/019-make-signoff-clean-clone-b088a74.rst](runs/019-make-signoff-clean-clone-b088a74.rst))
-ran `make signoff` as one command from a clean clone of b088a74 in 169 minutes, exit
-status 0: release 1.0 and revision 2 rebuilt to run 014's DEFs with SIGNOFF PASS, the
-grade rebuilt to run 017's DEF, netlist and GDS (same sha256) with SIGNOFF OPEN, and
-every own script of the three parts passed. `signoff run signoff/corr_slice_fast.toml
---release` then ran on that build and reads SIGNOFF FAIL on the same four checks (bench,
-gatesim, coverage, mutants), since a release allows nothing open. Run 018, at 05d2a36,
-had failed the grade's netlist reset sweep on a fault of the test's start-state table
-that f65d601 mended.
+**Release 2.0: the grade is signed off (SIGNOFF PASS, 32 checks) at commit ed3de9b,
+and its release run passes.** Run 022
+([runs/022-release-2.0-clean-clone-ed3de9b.rst](runs/022-release-2.0-clean-clone-ed3de9b.rst))
+ran `make signoff` as one command from a clean clone of ed3de9b in 177.5 minutes, exit
+status 0: release 1.0 and revision 2 rebuilt to run 014's DEFs with SIGNOFF PASS (31
+and 32 checks), the grade rebuilt to run 017's DEF, netlist and GDS (same sha256) with
+SIGNOFF PASS, and every own script of the three parts passed.
+`signoff run signoff/corr_slice_fast.toml --release` then ran on that build and
+passes (SIGNOFF PASS, exit status 0, 20.4 minutes).
+The commits after ed3de9b change documents, run records and a Makefile comment, and no
+build input.
+
+Until then the grade's sign-off stayed open on one run of the bench. Its `commits`
+run placed its earlier commit by a lead in `clk_core` cycles, while the seven register
+accesses before its later commit take 630 ns of `clk_cfg` time, so at 0.832 ns the
+later request reached the core 24.1 ns after the one-dump integration it had to follow,
+and the core took it one boundary later, as the interface specification says (run 020,
+[runs/020-commits-probe.rst](runs/020-commits-probe.rst)). The run now derives that lead
+from the `clk_a` period and the measured access time, with every check unchanged (run
+021, [runs/021-commits-lead.rst](runs/021-commits-lead.rst)): it passes at each of 41
+periods from 0.800 to 1.000 ns with the later request 28.3 ns or more inside the
+integration, and a planted fault that takes an in-time commit one boundary late fails
+it at 0.800, 0.832 and 1.000 ns. The interface specification's "Commit timing for
+software" gives drivers the same rule in `clk_cfg` time. Layout and timing figures below
+come from run 017, the grade's build at commit 80a4291
+([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)), which runs 019
+and 022 rebuilt byte for byte; the bench, coverage and mutant rows come from run 022.
+The trial that fixed the change set is run 016, and the timing correlation with
+sign-off run 015.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -268,8 +271,10 @@ that f65d601 mended.
 | Routing layers | M1 to M7, supply M8 and M9 | met | sign-off `routing` | met |
 | Final netlist equal to the RTL | equivalent | equivalent | sign-off `equiv`, `rtl` | met |
 | Lags, products per cycle | 64, 512 | 64, 512 | bench workload | met |
-| Bench at 0.832 ns on RTL and both netlists | every run | 11 of 12; `commits` fails on each (passes from 0.864 ns, run 020) | sign-off `bench`, `gatesim` | missed (`signoff/pending`) |
-| Coverage, mutants | 90%; 85% / 70% | not measured at 0.832 ns; at 1.0 ns 100% / 99.1% and 93.3% / 95% | sign-off | open (`signoff/pending`) |
+| Bench at 0.832 ns on RTL and both netlists | every run | 12 of 12 on the RTL; on both netlists from three random starts and all ones (run 022) | sign-off `bench`, `gatesim` | met |
+| Coverage at 0.832 ns | 90% lines and branches | 100% / 99.1% (run 022) | sign-off | met |
+| Mutants at 0.832 ns | 85% / 70% | 93.3% / 95%, the three survivors of release 1.1 (run 022) | sign-off | met |
+| Commits run against the `clk_a` period | passes from 0.80 to 1.0 ns | 41 of 41 periods, 28.3 ns or more to spare; planted late take caught (run 021) | `make fast_commits_probe`, `make fast_commits_fault` | met |
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 416 ps, model match | shortest phase 416 ps, frames match | `make fast_sims` | met |
 | Mode switch with SS and FF delays, 8 `clk_b` phases | each pin against its own steady phase, which is >= 408 ps | 16 of 16 runs pass; shortest steady phase 412.6 ps (SS) and 412.0 ps (FF) | `make fast_switch_sdf` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make fast_sims` | met |
@@ -278,6 +283,22 @@ that f65d601 mended.
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make fast_latency` | met |
 | Sample port to lag port | reported | 57 `clk_core` cycles at each ratio (56 in release 1.0) | `make fast_latency` | -- |
 | Timing models against flat timing | within 5 ps or 2% | pass | `make fast_compare_models` | met |
-| Own checks fail on a planted fault | every check | 3 of 3 faults caught (runs 017 and 019) | sign-off `faults` | met |
+| Own checks fail on a planted fault | every check | 3 of 3 faults caught (runs 017, 019 and 022) | sign-off `faults` | met |
 | Power on the workload, SS / TT | reported | 102.0 / 109.4 mW (70.0 mW in the macros); release 1.0 85.3 / 91.6 mW | sign-off `power` | -- |
 | Leakage, SS / TT | reported | 1.275 / 0.953 mW; release 1.0 1.193 / 0.941 mW | sign-off `power` | -- |
+
+Open for the grade, each written down with its reason:
+
+- `fast_check_floorplan` and `fast_check_floorplan_routed` read utilization_start open
+  (56.7% against 54 +- 1%), since the grade keeps release 1.0's core by its own
+  specification; the row stands in `signoff/pending`.
+- The items of releases 1.0 and 1.1 stand for the grade too: the 500 ps literal pulse
+  rule of the delayed mode switch (checked at 408 ps against each pin's own steady
+  phase), the three mutant survivors argued unobservable above, the 17 latches with no
+  drawn start state in the reset sweep, the typical-only macro models, and an LVS that
+  traces metal to the cells' pins only.
+- The bench's `resets` run keeps only 12.2 ns between its reset and the boundary at
+  0.80 ns (300 cases, run 021); its lead lies in `eco/rev2.patch`, which is kept as it
+  is, and it holds at 0.832 ns with 27.2 ns.
+- Not rerun for release 2.0: the workload power at SS, which stays run 017's on the same
+  DEFs.
