@@ -422,4 +422,4 @@ not on the design.
        planted late-take fault at 0.800, 0.832 and 1.000 ns
        (``make fast_commits_fault``); the bench on the RTL and both netlists of
        all three levels (release 1.0 and revision 2 at 1.0 ns, the grade at
-       0.832 ns) in the release run
+       0.832 ns) in run 022, the release run
