@@ -219,14 +219,18 @@ def main():
         lines.append(f'timeline at {rows[0][1]["period"]:.4f} ns (ns)')
         for what, time in sorted(rows[0][1]['timeline'], key=lambda item: item[1]):
             lines.append(f'  {time:10.3f}  {what}')
-    for failure in failures:
-        lines.append(f'FAIL {failure}')
-    lines.append(f'COMMITS PROBE {"FAIL" if failures else "PASS"}: {len(rows)} runs read, '
-                 f'{len(failures)} failed')
+    return write_report(lines, failures, 'COMMITS PROBE', f'{len(rows)} runs read', args.out)
+
+
+def write_report(lines, failures, title, summary, path):
+    """Ends a probe's table with its failures and verdict line, writes it to standard
+    output and, if path is given, to that file, and returns the exit status."""
+    lines = lines + [f'FAIL {failure}' for failure in failures]
+    lines.append(f'{title} {"FAIL" if failures else "PASS"}: {summary}, {len(failures)} failed')
     text = '\n'.join(lines) + '\n'
     sys.stdout.write(text)
-    if args.out:
-        with open(args.out, 'w', encoding='utf-8') as out:
+    if path:
+        with open(path, 'w', encoding='utf-8') as out:
             out.write(text)
     return 1 if failures else 0
 

@@ -24,7 +24,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from commits_probe import ProbeError, read_run, STATUS_ADDRESS, COMMIT_ADDRESS  # noqa: E402
+from commits_probe import ProbeError, read_run, write_report, STATUS_ADDRESS, COMMIT_ADDRESS  # noqa: E402
 
 RUN = re.compile(r'(?:^|/)(\w+)/run_([0-9.]+)_(\d+)/sim\.log$')
 START_NS = 1000.0
@@ -124,15 +124,7 @@ def main():
     lines = ['test period_ns runs cases min_margin_ns at_seed']
     for (test, period), row in sorted(table.items()):
         lines.append(f"{test} {period:.4f} {row['runs']} {row['cases']} {row['min']:.1f} {row['seed']}")
-    for failure in failures:
-        lines.append(f'FAIL {failure}')
-    lines.append(f'LEADS PROBE {"FAIL" if failures else "PASS"}: {len(args.logs)} logs, {len(failures)} failed')
-    text = '\n'.join(lines) + '\n'
-    sys.stdout.write(text)
-    if args.out:
-        with open(args.out, 'w', encoding='utf-8') as out:
-            out.write(text)
-    return 1 if failures else 0
+    return write_report(lines, failures, 'LEADS PROBE', f'{len(args.logs)} logs', args.out)
 
 
 if __name__ == '__main__':
