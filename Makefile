@@ -540,3 +540,6 @@ include eco/eco.mk
 
 # 1.2 GHZ SPEED GRADE
 include fast/fast.mk
+
+# LOW-POWER PART
+include lp/lp.mk

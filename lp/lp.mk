@@ -1,0 +1,41 @@
+# LOW-POWER PART
+# The low-power part is release 1.0 with revision 2's patch and then lp/lp.patch applied
+# to a copy of the RTL, model, bench, constraints, flow scripts and design description
+# under build/lp/src. Release 1.0's own files stay as they are, so that it rebuilds to its
+# released DEF. Sign-off reads the part through signoff/corr_slice_lp.toml.
+LP_BUILD = $(BUILD_DIR)/lp
+LP_SRC = $(LP_BUILD)/src
+LP_RUN = $(abspath $(LP_BUILD))/$(DESIGN)
+LP_PATCH = lp/lp.patch
+LP_COPIED = rtl model tb constraints flow design.json
+
+.PHONY: lp_src
+
+# The copy's own paths are moved under build/lp/src, as for the grade, and the copy is
+# rewritten only where its content changes.
+lp_src:
+	@rm -rf $(LP_BUILD)/src.new && mkdir -p $(LP_BUILD)/src.new $(LP_SRC)
+	@cp -r $(LP_COPIED) $(LP_BUILD)/src.new/
+	@patch -p1 -s --no-backup-if-mismatch -d $(LP_BUILD)/src.new < $(REV2_PATCH) || { echo "lp_src: $(REV2_PATCH) does not apply"; exit 1; }
+	@patch -p1 -s --no-backup-if-mismatch -d $(LP_BUILD)/src.new < $(LP_PATCH) || { echo "lp_src: $(LP_PATCH) does not apply"; exit 1; }
+	@sed -i -e 's#^source constraints/#source $(LP_SRC)/constraints/#' $(LP_BUILD)/src.new/constraints/*.sdc
+	@sed -i -e 's#\([ {"]\)constraints/#\1$(LP_SRC)/constraints/#g' $(LP_BUILD)/src.new/flow/*.tcl
+	@sed -i -e 's#"\(rtl\|model\|tb\|constraints\)/#"$(LP_SRC)/\1/#' $(LP_BUILD)/src.new/design.json
+	@if grep -n '^source constraints/' $(LP_BUILD)/src.new/constraints/*.sdc; then echo "lp_src: a constraint file still names release 1.0's"; exit 1; fi
+	@rsync -rc --delete $(LP_BUILD)/src.new/ $(LP_SRC)/
+	@rm -rf $(LP_BUILD)/src.new
+	@echo "lp_src: $(LP_SRC) patched by $(REV2_PATCH) and $(LP_PATCH)"
+
+# THE PART'S FLOW
+# Every target of the Makefile runs on the part as lp_TARGET, for example lp_place,
+# lp_gds or lp_worst_paths.
+LP_ARGS = BUILD_DIR=$(LP_BUILD) RTL_INCLUDE_DIRS=$(LP_SRC)/rtl FLOW_DIR=$(LP_SRC)/flow \
+  SDC_DIR=$(LP_SRC)/constraints SDC_FILE=$(LP_SRC)/constraints/playback.sdc \
+  REALTIME_SDC=$(LP_SRC)/constraints/realtime.sdc TIMING_HOOK=$(PATHS_TIMING_HOOK) \
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_lp.toml CI_FUNCTION_CHECKS=lock,design,bench \
+  SIM_MODEL=$(LP_SRC)/model/corr_model.sv
+
+LP_RTL_ARG = RTL_SOURCES="$$(ls $(LP_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
+lp_%: lp_src
+	$(MAKE) --no-print-directory $* $(LP_ARGS) $(LP_RTL_ARG)
