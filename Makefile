@@ -535,6 +535,13 @@ include tools/switch_sdf.mk
 # are measurements for the run records, not own checks.
 include tools/commits_probe.mk
 
+# LOCKSTEP
+# Two RTL copies of the slice run side by side on the same random stimulus, with every
+# output compared at every clock edge: revision 2 as the reference against the low-power
+# RTL by default (lockstep), and against a copy with a planted fault, which must fail
+# (lockstep_fault). LOCKSTEP_REF_RTL and LOCKSTEP_DUT_RTL name other folders.
+include tools/lockstep.mk
+
 # REVISION 2
 include eco/eco.mk
 
