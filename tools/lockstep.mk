@@ -13,7 +13,7 @@ LOCKSTEP_ARGS ?=
 LOCKSTEP_DIR = $(abspath $(BUILD_DIR))/lockstep
 LOCKSTEP_BENCH = tests/lockstep/lockstep_tb.sv
 LOCKSTEP_FAULT_DIR = $(abspath $(BUILD_DIR))/lockstep_fault
-LOCKSTEP_FAULT_PATCH ?= tests/lockstep/early_enable.patch
+LOCKSTEP_FAULT_PATCH ?= tests/lockstep/early_gate.patch
 
 .PHONY: lockstep lockstep_fault
 
