@@ -39,3 +39,8 @@ LP_RTL_ARG = RTL_SOURCES="$$(ls $(LP_SRC)/rtl/*.v | sort | tr '\n' ' ')"
 
 lp_%: lp_src
 	$(MAKE) --no-print-directory $* $(LP_ARGS) $(LP_RTL_ARG)
+
+# EQUAL AT THE PORTS
+# The part's RTL against revision 2's in one lockstep simulation, and the same run on a
+# copy with a planted gate fault, which must fail.
+lockstep lockstep_fault: lp_src

@@ -114,7 +114,7 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make fast_commits_fault` | the same run on the grade's RTL with a planted late-take fault, which the bench must fail (run 021) |
 | `make fast_leads_probe` | how far the core_reset, regs and resets runs keep their register traffic from a boundary, at 0.800, 0.832 and 1.000 ns over 20 seeds (run 021) |
 | `make lockstep` | revision 2's RTL from `make rev2_src` and the RTL under test (`LOCKSTEP_DUT_RTL`, by default the low-power RTL in `build/lp/src/rtl`) side by side on one random stimulus, with every output compared at every clock edge, 100,000 cycles in each mode (`LOCKSTEP_CYCLES`, `LOCKSTEP_SEED`) |
-| `make lockstep_fault` | the same run against a copy of the RTL under test with the planted fault `tests/lockstep/early_enable.patch`, which the bench must fail; the patch is written against revision 2's RTL (`LOCKSTEP_DUT_RTL=build/rev2/src/rtl`) |
+| `make lockstep_fault` | the same run against a copy of the RTL under test with the planted fault `tests/lockstep/early_gate.patch` (a bank's write-stage gate whose enable drops a cycle early), which the bench must fail; the patch is written against the low-power part's RTL |
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 | `make ir_estimate IR_POWER=...` | static drop of the grid, split by layer, at the instance powers of a sign-off run |
 
