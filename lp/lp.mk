@@ -33,7 +33,7 @@ LP_ARGS = BUILD_DIR=$(LP_BUILD) RTL_INCLUDE_DIRS=$(LP_SRC)/rtl FLOW_DIR=$(LP_SRC
   SDC_DIR=$(LP_SRC)/constraints SDC_FILE=$(LP_SRC)/constraints/playback.sdc \
   REALTIME_SDC=$(LP_SRC)/constraints/realtime.sdc TIMING_HOOK=$(PATHS_TIMING_HOOK) \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_lp.toml CI_FUNCTION_CHECKS=lock,design,bench \
-  SIM_MODEL=$(LP_SRC)/model/corr_model.sv
+  SIM_MODEL=$(LP_SRC)/model/corr_model.sv FLOORPLAN_OPEN=utilization_start
 
 LP_RTL_ARG = RTL_SOURCES="$$(ls $(LP_SRC)/rtl/*.v | sort | tr '\n' ' ')"
 
@@ -44,3 +44,12 @@ lp_%: lp_src
 # The part's RTL against revision 2's in one lockstep simulation, and the same run on a
 # copy with a planted gate fault, which must fail.
 lockstep lockstep_fault: lp_src
+
+# A copy of the part's RTL with the planted gate fault, for sign-off's fault check
+.PHONY: lp_gate_fault_src
+lp_gate_fault_src: lp_src
+	@rm -rf $(LP_BUILD)/gate_fault && mkdir -p $(LP_BUILD)/gate_fault
+	@cp -r $(LP_SRC)/rtl $(LP_BUILD)/gate_fault/
+	@patch -p1 -s --no-backup-if-mismatch --fuzz=0 -d $(LP_BUILD)/gate_fault < tests/lockstep/early_gate.patch \
+	  || { echo "lp_gate_fault_src: tests/lockstep/early_gate.patch does not apply"; exit 1; }
+	@echo "lp_gate_fault_src: $(LP_BUILD)/gate_fault/rtl"

@@ -29,3 +29,64 @@ start = "build/corr_slice/final.def"
 keep = ["outline", "ports", "pins", "pin_order"]
 layers = ["M8", "M9", "V8"]
 reason = "the low-power part keeps release 1.0's outline, ports, pin shapes and order, and its M8 and M9 supply straps"
+
+# COMMITTED VIEWS
+# The part's abstract is release 1.0's, byte for byte; its SS and FF models are committed
+# under their own names by make lp_views_commit.
+[[rebuilt]]
+committed = "views/corr_slice.lef"
+built = "build/lp/corr_slice/views/corr_slice.lef"
+
+[[rebuilt]]
+committed = "views/corr_slice_lp_playback_ss.lib"
+built = "build/lp/corr_slice/views/corr_slice_playback_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_lp_playback_ff.lib"
+built = "build/lp/corr_slice/views/corr_slice_playback_ff.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_lp_realtime_ss.lib"
+built = "build/lp/corr_slice/views/corr_slice_realtime_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_lp_realtime_ff.lib"
+built = "build/lp/corr_slice/views/corr_slice_realtime_ff.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_lp_shift_ss.lib"
+built = "build/lp/corr_slice/views/corr_slice_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/corr_slice_lp_shift_ff.lib"
+built = "build/lp/corr_slice/views/corr_slice_shift_ff.lib"
+
+# FAULTS
+# The project's own checks on the part's layouts, each shown failing on a planted fault, and
+# the lockstep run shown failing on a gate whose enable drops a cycle early.
+[[fault]]
+name = "late_leaf_clock_lp"
+build = "make fault_db FAULT_DB=build/lp/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/slow_leaf.tcl THREADS=1"
+command = "make lp_clock_figures CLOCK_DB=build/lp/corr_slice/6_final.odb THREADS=4"
+says = "2 failed"
+needs = ["build/lp/corr_slice/6_final.odb"]
+
+[[fault]]
+name = "slvt_everywhere_lp"
+build = "make fault_db FAULT_DB=build/lp/corr_slice/6_final.odb FAULT_SCRIPT=tests/faults/all_slvt.tcl THREADS=1"
+command = "make lp_vt_share VT_DB=build/lp/corr_slice/6_final.odb THREADS=1"
+says = "FAIL SLVT share"
+needs = ["build/lp/corr_slice/6_final.odb"]
+
+[[fault]]
+name = "pin_off_plan_lp"
+build = "make fault_db FAULT_DB=build/lp/corr_slice/3_3_place_dp.odb FAULT_SCRIPT=tests/faults/moved_pin.tcl THREADS=1"
+command = "make lp_check_floorplan CHECK_DB=build/lp/corr_slice/3_3_place_dp.odb THREADS=1"
+says = "1 off their place"
+needs = ["build/lp/corr_slice/3_3_place_dp.odb", "build/lp/corr_slice/scan_chains.txt"]
+
+[[fault]]
+name = "gate_enable_early_lp"
+build = "make lp_gate_fault_src"
+command = "make lockstep LOCKSTEP_DUT_RTL=build/lp/gate_fault/rtl"
+says = "LOCKSTEP FAIL"
