@@ -295,6 +295,23 @@ IR_LIMIT ?= 2
 ir_estimate: $(if $(filter $(RUN_DIR)/%,$(IR_DB)),$(IR_DB))
 	$(call check,scripts/ir_estimate.tcl,ir_estimate,CHECK_DB=$(IR_DB) POWER_FILE=$(IR_POWER) IR_LIMIT=$(IR_LIMIT) IR_GRID=$(IR_GRID) IR_LAYER_SHARES=$(IR_LAYER_SHARES))
 
+# Workload power of a sign-off run's power check by group, by default revision 2's on
+# its routed layout, with the TSV and RST tables written to POWER_OUT_DIR. POWER_LIMITS
+# gives the macros' fixed power that sign-off adds.
+POWER_DIR ?= $(BUILD_DIR)/signoff/rev2_power_breakdown/power
+POWER_NETLIST ?= $(BUILD_DIR)/rev2/corr_slice/eco.v
+POWER_ACTIVITY ?= $(dir $(POWER_DIR:/=))activity/activity.tcl
+POWER_LIMITS ?= signoff/corr_slice.limits.toml
+POWER_LIBS ?= $(foreach vt,$(VT_TAGS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) $(MACRO_LIBS)
+POWER_OUT_DIR ?= $(RUN_DIR)
+.PHONY: power_breakdown
+power_breakdown:
+	@mkdir -p $(POWER_OUT_DIR)
+	python3 scripts/power_breakdown.py --power-dir $(POWER_DIR) --netlist $(POWER_NETLIST) --activity $(POWER_ACTIVITY) \
+	  --liberty $(POWER_LIBS) --limits $(POWER_LIMITS) \
+	  --out $(POWER_OUT_DIR)/power_breakdown.tsv --rst $(POWER_OUT_DIR)/power_breakdown.rst
+
 # PICTURES
 picture: $(RUN_DIR)/3_place.png
 
