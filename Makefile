@@ -305,12 +305,19 @@ POWER_LIMITS ?= signoff/corr_slice.limits.toml
 POWER_LIBS ?= $(foreach vt,$(VT_TAGS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib.gz)) \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) $(MACRO_LIBS)
 POWER_OUT_DIR ?= $(RUN_DIR)
-.PHONY: power_breakdown
+.PHONY: power_breakdown power_breakdown_bad
 power_breakdown:
 	@mkdir -p $(POWER_OUT_DIR)
 	python3 scripts/power_breakdown.py --power-dir $(POWER_DIR) --netlist $(POWER_NETLIST) --activity $(POWER_ACTIVITY) \
 	  --liberty $(POWER_LIBS) --limits $(POWER_LIMITS) \
 	  --out $(POWER_OUT_DIR)/power_breakdown.tsv --rst $(POWER_OUT_DIR)/power_breakdown.rst
+
+# The same script on bad copies of those inputs, made in POWER_BAD_DIR, each of which it
+# must fail with its own message.
+POWER_BAD_DIR ?= $(BUILD_DIR)/power_breakdown_bad
+power_breakdown_bad:
+	@POWER_LIBS="$(POWER_LIBS)" tests/power_breakdown/bad_inputs.sh $(POWER_DIR) $(POWER_ACTIVITY) $(POWER_NETLIST) \
+	  $(POWER_LIMITS) $(POWER_BAD_DIR)
 
 # PICTURES
 picture: $(RUN_DIR)/3_place.png

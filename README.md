@@ -116,6 +116,7 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make worst_paths` | worst setup and hold paths of each mode and corner, by class, as `build/corr_slice/worst_paths.rst` for the run records |
 | `make ir_estimate IR_POWER=...` | static drop of the grid, split by layer, at the instance powers of a sign-off run |
 | `make power_breakdown` | workload power of a sign-off run's power check by group: macro clock pins, clock network, flops and logic by unit, leakage by Vt; by default revision 2's, as `build/corr_slice/power_breakdown.tsv` and `.rst` |
+| `make power_breakdown_bad` | the same script on 21 bad copies of its inputs (cut short, a missing column or field, a line it cannot read, a missing file, sums that disagree), each of which it must fail |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
