@@ -746,3 +746,150 @@ Flow
    times the inputs of a gate one by one, as sign-off does (run 015). The
    router's extraction still reads about 7 ps more load than sign-off's on
    the worst path, so the flow repairs with that much to spare.
+
+Low-power part
+--------------
+
+The low-power part (``corr_slice_lp``) has revision 2's function (``ID``
+[15:8] reads 2) at release 1.0's clocks and takes release 1.0's place in the
+row, with its outline, ports, pin plan, macros and their places, and M8 and M9
+supply straps. Only power moves. Its sources are release 1.0's with
+``eco/rev2.patch`` and then ``lp/lp.patch`` applied to a copy, as for the
+grade, so release 1.0's own files still rebuild to its released DEF. Its
+targets are release 1.0's, and the workload power at TT (``test=workload``,
+seed 1, the whole run) must be at most 68.0 mW with at most 0.97 mW of
+leakage. Revision 2 takes 91.6 mW and 0.941 mW on the same run.
+
+Breakdown
+   The breakdown comes from sign-off's power check alone on revision 2's
+   routed layout, read instance by instance with
+   ``scripts/power_breakdown.py`` (run 023). Flip-flop internal power is
+   split into clock pins and the rest by the cells' Liberty tables and the
+   workload's activity. The savings are estimates for the change on the
+   same line, made before the RTL changed.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Group
+        - Revision 2 (mW)
+        - Change
+        - Estimated saving (mW)
+      * - Macro ``rclk`` and ``wclk`` pins, seven macros
+        - 36.6
+        - A clock gate on each port, enabled by that port's enable
+        - 29
+      * - Macro data pins and leakage
+        - 1.0
+        - none
+        - 0
+      * - Specification adder, 3 mW a macro
+        - 21.0
+        - none (fixed)
+        - 0
+      * - Clock network (buffers, gates, mux)
+        - 5.4
+        - none, 80 new gates and 14 macro pin buffers
+        - -0.3
+      * - Dump shadows, clock pins
+        - 2.3
+        - Each lag group's shadows gated by its dump strobe or a chain shift
+        - 2.0
+      * - Short accumulators, clock pins
+        - 2.2
+        - Each lag group's accumulators gated by its product valid
+        - 0.2
+      * - Broadcast and wide line, clock pins
+        - 2.3
+        - Each lag group's wide line gated by its broadcast valid
+        - 0.2
+      * - Bank read-modify-write, clock pins
+        - 0.33
+        - Read and add stages gated by ``drain_valid`` and ``add_valid``
+        - 0.25
+      * - Line heads, history packing, frame reader, clock pins
+        - 1.1
+        - Gated by ``valid``, ``in_valid`` and the frame reader's activity
+        - 0.3
+      * - Lag products, decimators, sample input, control, clock pins
+        - 3.4
+        - none (loaded every cycle or already gated)
+        - 0
+      * - Flip-flop data pins and outputs
+        - 3.3
+        - Load-enable multiplexers of the gated groups removed
+        - 0.3
+      * - Combinational logic
+        - 11.9
+        - Load-enable multiplexers of the gated groups removed
+        - 0.5
+      * - Leakage of the standard cells
+        - 0.039
+        - none, 80 gates and 14 buffers added, multiplexers removed
+        - 0
+
+   The estimate comes to about 58 mW. The macros' clock pins dominate: a
+   history macro is written once in four valid cycles and read once in four,
+   and a bank is read and written only while its quadrant drains (LAGS/2 of
+   256 cycles) and read for readout. The register groups add about 3 mW of
+   saving, most of it in the shadows, which load once a dump. In the
+   workload the wide line, the accumulators and the products are active in
+   nearly every cycle of an integration, so gating them saves only the idle
+   time before the first commit.
+
+Macro port gates
+   Each macro clock pin sits behind its own gate (``ICGx2`` SLVT), enabled by
+   exactly the signal on that port's enable pin, so the macro's outputs and
+   contents are as before in every cycle. A history's ``wen_in`` and
+   ``ren_in`` come from registers. A bank's ``ren_in`` is ``drain_valid`` or
+   readout's combinational issue for that bank, and the read gate takes that
+   same signal, since a registered copy would open the gate a cycle late and
+   delaying ``ren_in`` with it would put a third word in flight past the
+   two-entry skid buffer. Its gating check is timed at the gate's clock pin,
+   which is earlier than the macro pin. Each gate drives its pin through a
+   ``BUFx6f`` of its own, since the gate alone would put about 330 ps of slew
+   on the pin's 25 fF.
+
+Register group gates
+   Each group is gated by its own stage's valid: the read and add stages of a
+   bank's read-modify-write by ``drain_valid`` and ``add_valid``, each lag
+   group's wide line, accumulators and shadows by that group's own
+   broadcast valid, product valid, and dump strobe or chain shift, each line
+   head's east delay by ``valid``, and the history packing register by
+   ``in_valid``. Each group loads a cycle after the one before it, so one
+   enable never serves two groups. A flip-flop that clears an enable or a
+   valid keeps the free clock, so a stage always sees its own end. In
+   readout only the frame reader's counters and header register are gated,
+   on its active or frame-start condition. The skid buffer, the output
+   register, ``lag_valid`` and the frame counter keep the free clock, because
+   the edge after the last issue must still load the last word and
+   ``lag_valid`` must fall within the mux's hold-off before a mode switch.
+   Where a group's load enable equals its gate's enable, the enable
+   multiplexer is removed. Every gate takes ``scan_en`` on its test enable
+   and is forced on while the core reset synchronizer is asserted, as the
+   decimators' gates are. During reset the gated data registers may then
+   load, and no port sees those values, because the first integration after
+   a reset is dropped by the settle window.
+
+Clock tree
+   The gates are nodes of ``clk_core``'s tree. Each register group gate is
+   placed at the centre of the registers it drives and hangs on the trunk one
+   level above its tap, as release 1.0's decimator gates do. A gate of more
+   than 96 registers and each macro port gate use ``ICGx2`` SLVT, because its
+   branch starts where a tap buffer's would and the RVT ``ICGx1`` is about
+   25 ps slower than that buffer. Each macro port gate is placed beside its
+   clock pin and fed from one level above the nearest leaf buffer, since the
+   gate adds about a buffer's delay. The insertion budget gains a line for
+   the gate stage: 60 ps for the mux, 150 ps for the trunk, 35 ps for the
+   gate, 100 ps for branches and leaves, and 5 ps of margin. Skew stays within
+   80 ps from ``clk_a`` or ``clk_b`` at SS, measured to every flip-flop and
+   macro clock pin, gated ones included.
+
+Closure
+   Timing closes at release 1.0's constraints in every mode and corner with
+   the gates' checks in, and Vt and sizing changes are counted against the
+   leakage goal. The gates replace the groups' enable multiplexers, so the
+   synthesized netlist is smaller (8,027 um2 against 8,788 um2), and the
+   starting utilization on release 1.0's outline is 49.8% against the
+   54 +- 1% that sized it. The floorplan check's starting utilization stays
+   open in ``signoff/pending`` for that reason.
