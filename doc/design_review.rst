@@ -423,3 +423,69 @@ not on the design.
        (``make fast_commits_fault``); the bench on the RTL and both netlists of
        all three levels (release 1.0 and revision 2 at 1.0 ns, the grade at
        0.832 ns) in run 022, the release run
+
+Low-power part
+--------------
+
+LP1 to LP4 came with the part's plan, from a reading of the plan against the
+Liberty and the RTL before any change. Each is fixed in the part's change set
+(``lp/lp.patch``) and the plan's section on the part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP1
+     - Readout gated on "frame read": at the edge after the last issue that
+       condition is already low, but the edge must still load the last word
+       into the skid buffer or output register, so every frame loses its last
+       word and the frame counters never finish, and ``lag_valid`` can stay
+       high into a mode switch.
+     - high
+     - Only the frame reader's counters and header register are gated, on
+       its active or frame-start condition. The skid buffer, output register,
+       ``lag_valid`` and frame counter keep the free clock.
+     - the locked bench (``workload``, ``stalls``, ``switch`` and the rest) on
+       the part's RTL and both netlists, every frame compared word by word;
+       the lockstep run against revision 2 (run 024)
+   * - LP2
+     - A bank's read-modify-write gated on the drain enable loses lag 31 of
+       every quadrant at every dump, since the add and write stages run one
+       and two cycles behind ``drain_valid``. One dump enable also serves only
+       one lag group, because each group loads its shadows a cycle after the
+       one before.
+     - high
+     - Each stage is gated by its own valid (``drain_valid``, ``add_valid``),
+       each lag group by its own product valid, dump strobe or chain shift
+       and broadcast valid. ``add_valid``, ``write_valid`` and the groups'
+       valids keep the free clock.
+     - the bench on the part's RTL and both netlists; the lockstep run, 0
+       mismatches over 100,001 PLAYBACK and 100,448 REALTIME cycles, and its
+       planted fault (a write-stage gate that closes a cycle early), which
+       fails with 39 mismatches (run 024); sign-off's fault check
+   * - LP3
+     - An ``ICGx1`` RVT driving a macro's 25 fF clock pin takes about 165 ps
+       at SS with 330 ps of slew, past the macro's 227 ps table, and moves the
+       macro pins to near 400 ps insertion.
+     - high
+     - Each macro pin keeps a ``BUFx6f`` of its own behind its gate, and the
+       gate is fed one level above the nearest leaf buffer. The insertion
+       budget has a 35 ps line for the gate stage.
+     - ``make lp_clock_figures`` on the routed layout at SS, to every
+       flip-flop and macro clock pin: skew 48.2 ps, insertion 263.4 ps
+       (run 024); sign-off's slew and slack checks
+   * - LP4
+     - A registered copy of a bank's ``ren_in`` opens the read gate a cycle
+       late, and delaying ``ren_in`` with it puts a third word in flight past
+       the two-entry skid buffer.
+     - high
+     - The bank's read gate takes the same enable as ``ren_in``
+       (``drain_valid`` or readout's combinational issue), and its check is
+       timed at the gate's clock pin.
+     - sign-off's slack check, gating checks included, in every mode and
+       corner; the bench's ``stalls`` run on the part's RTL and netlists

@@ -53,3 +53,30 @@ lp_gate_fault_src: lp_src
 	@patch -p1 -s --no-backup-if-mismatch --fuzz=0 -d $(LP_BUILD)/gate_fault < tests/lockstep/early_gate.patch \
 	  || { echo "lp_gate_fault_src: tests/lockstep/early_gate.patch does not apply"; exit 1; }
 	@echo "lp_gate_fault_src: $(LP_BUILD)/gate_fault/rtl"
+
+# OWN CHECKS AND SIGN-OFF
+# Rebuilds the part from its sources, writes its views and their sums, runs the own checks
+# and the lockstep run against revision 2, and the whole sign-off of
+# signoff/corr_slice_lp.toml, whose frozen pins are held to release 1.0's final DEF.
+.PHONY: lp_checks lp_signoff lp_views_commit
+lp_checks: lp_src
+	@status=0; $(MAKE) --no-print-directory lp_own_checks || status=1; \
+	  $(MAKE) --no-print-directory lockstep lockstep_fault || status=1; \
+	  exit $$status
+
+lp_signoff: lp_gds $(RUN_DIR)/final.def
+	$(MAKE) --no-print-directory lp_views
+	$(MAKE) --no-print-directory lp_handoff_sums
+	@status=0; $(MAKE) --no-print-directory lp_checks || status=1; \
+	  $(SIGNOFF) run signoff/$(DESIGN)_lp.toml -j $(THREADS) || status=1; \
+	  exit $$status
+
+# COMMITTED VIEWS
+lp_views_commit: lp_views
+	$(call commit_models,$(LP_RUN)/views,$(DESIGN)_lp)
+
+# PICTURE
+# The part's final layout, drawn as release 1.0's is.
+doc/images/layout_lp.png: lp_src
+	$(MAKE) --no-print-directory $(LP_RUN)/final.png $(LP_ARGS) $(LP_RTL_ARG)
+	convert $(LP_RUN)/final.png -resize 1200x -colors 64 $@
