@@ -45,15 +45,6 @@ lp_%: lp_src
 # copy with a planted gate fault, which must fail.
 lockstep lockstep_fault: lp_src
 
-# A copy of the part's RTL with the planted gate fault, for sign-off's fault check
-.PHONY: lp_gate_fault_src
-lp_gate_fault_src: lp_src
-	@rm -rf $(LP_BUILD)/gate_fault && mkdir -p $(LP_BUILD)/gate_fault
-	@cp -r $(LP_SRC)/rtl $(LP_BUILD)/gate_fault/
-	@patch -p1 -s --no-backup-if-mismatch --fuzz=0 -d $(LP_BUILD)/gate_fault < tests/lockstep/early_gate.patch \
-	  || { echo "lp_gate_fault_src: tests/lockstep/early_gate.patch does not apply"; exit 1; }
-	@echo "lp_gate_fault_src: $(LP_BUILD)/gate_fault/rtl"
-
 # OWN CHECKS AND SIGN-OFF
 # Rebuilds the part from its sources, writes its views and their sums, runs the own checks
 # and the lockstep run against revision 2, and the whole sign-off of

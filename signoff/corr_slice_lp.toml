@@ -87,6 +87,6 @@ needs = ["build/lp/corr_slice/3_3_place_dp.odb", "build/lp/corr_slice/scan_chain
 
 [[fault]]
 name = "gate_enable_early_lp"
-build = "make lp_gate_fault_src"
-command = "make lockstep LOCKSTEP_DUT_RTL=build/lp/gate_fault/rtl"
+patch = "tests/faults/lp_gate_early.patch"
+command = "make lockstep"
 says = "LOCKSTEP FAIL"
