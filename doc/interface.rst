@@ -681,6 +681,17 @@ pin plan. It differs only in timing.
 REALTIME on ``clk_b``, SHIFT, the register port and every latency counted
 in taken sample cycles are the same in both.
 
+Low-power part
+--------------
+
+The low-power part has revision 2's function and registers (``ID`` [15:8]
+reads 2) and release 1.0's ports, pin plan, clocks, port budgets and timing.
+Nothing changes at the ports: every output, including each frame word, the
+frame timing, ``lag_valid`` and every register read, is revision 2's in
+every cycle. Only the power drops, because the register-file ports and
+register groups are clock gated inside the block. In SHIFT, ``scan_en`` holds
+every clock gate open, so the chains shift as in the other parts.
+
 Test mode
 ---------
 
