@@ -424,6 +424,37 @@ failed at 0.832 ns on this account (run 020); it now derives the lead from the
 ``clk_a`` period and the register access time, and passes at each of 41 periods
 from 0.800 to 1.000 ns (run 021).
 
+Low-power part
+--------------
+
+The low-power part (``make lp_signoff``, sources under ``build/lp/src``) is a
+drop-in for release 1.0 in the row, with revision 2's function. What changes for
+the chip:
+
+- Power on the workload at TT is 57.1 mW against 91.6 mW for release 1.0 and
+  revision 2, and 51.5 mW at SS against 85.3 mW (run 024). Over 32 slices that is
+  about 1.83 W against 2.93 W at TT. Of the 57.1 mW, 27.7 mW is in the macros
+  (21.0 mW of it the specification's fixed 3 mW a macro), 5.6 mW in the clock
+  network, 13.2 mW in flip-flops and 10.7 mW in logic.
+- Leakage is 0.949 mW at TT and 1.249 mW at SS, against 0.941 and 1.193 mW, with
+  43,707 RVT, 3,351 LVT and 2,331 SLVT instances. The macros take 0.902 mW of it
+  at TT.
+- Ports, pin shapes and order, the outline, the M8 and M9 supply straps, the
+  clocks, the port budgets and every timing budget are release 1.0's. The LEF is
+  the same file byte for byte, so the chip's floorplan, routing and constraints
+  stay as they are.
+- The ``clk_core`` tree measures 263.4 ps of insertion from ``clk_a`` and
+  267.2 ps from ``clk_b`` at SS with 48.2 ps of skew to every register and macro
+  clock pin, gated ones included (release 1.0: 266.9 ps, 271.1 ps and 52.0 ps).
+  The neighbors' trees need no change.
+- The timing models are ``views/corr_slice_lp_<mode>_<corner>.lib``. The GDS,
+  netlist, SPEF and SDC per mode come from ``make lp_views`` into
+  ``build/lp/corr_slice/views/``, with their sha256 sums in ``SHA256SUMS`` there.
+- Frames, latencies, register values and ``ID`` (revision 2) are revision 2's in
+  every cycle, so the driver is revision 2's.
+- The block's gated clocks are inside it: no clock gate or enable reaches a port,
+  and in SHIFT ``scan_en`` holds every gate open.
+
 Scan
 ----
 

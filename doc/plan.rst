@@ -789,7 +789,7 @@ Breakdown
         - 0
       * - Clock network (buffers, gates, mux)
         - 5.4
-        - none, 80 new gates and 14 macro pin buffers
+        - none, 76 new gates and 14 macro pin buffers
         - -0.3
       * - Dump shadows, clock pins
         - 2.3
@@ -825,7 +825,7 @@ Breakdown
         - 0.5
       * - Leakage of the standard cells
         - 0.039
-        - none, 80 gates and 14 buffers added, multiplexers removed
+        - none, 76 gates and 14 buffers added, multiplexers removed
         - 0
 
    The estimate comes to about 58 mW. The macros' clock pins dominate: a
