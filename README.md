@@ -306,3 +306,76 @@ Open for the grade, each written down with its reason:
   is, and it holds at 0.832 ns with 27.2 ns.
 - Not rerun for release 2.0: the workload power at SS, which stays run 017's on the same
   DEFs.
+
+## Release 3.0: low-power part
+
+The low-power part (`corr_slice_lp`) has revision 2's function at release 1.0's clocks
+and takes release 1.0's place in the row: same outline, ports, pin plan, macros and
+places, M8/M9 supply straps and timing budgets. Only power moves. Its sources are
+release 1.0's with [eco/rev2.patch](eco/rev2.patch) and then [lp/lp.patch](lp/lp.patch)
+applied to a copy under `build/lp/src`, so the patch is the part's whole change set:
+76 clock gates on the register-file ports and register groups, each gated by its own
+stage's enable, and the clock tree step that places them. [lp/lp.mk](lp/lp.mk) runs
+any target on the part as `make lp_TARGET`, and `make lp_signoff` rebuilds it to GDS
+with its views, own checks, the lockstep run against revision 2 and the sign-off of
+[signoff/corr_slice_lp.toml](signoff/corr_slice_lp.toml), whose `[frozen]` table holds
+the outline, ports, pins, pin order and M8, M9 and V8 to release 1.0's final DEF. The
+plan's section on the part, with the breakdown and the change tied to each line, is in
+[doc/plan.rst](doc/plan.rst), its review findings LP1 to LP4 in
+[doc/design_review.rst](doc/design_review.rst), and what it changes for the chip in
+[doc/integration.rst](doc/integration.rst).
+
+![Final layout of the low-power part, 313.4 x 53.2 um](doc/images/layout_lp.png)
+
+**The part is signed off (SIGNOFF PASS, 32 checks) on the layout of commit f211c4b.**
+Run 023 ([runs/023-power-breakdown.rst](runs/023-power-breakdown.rst)) broke revision
+2's 91.6 mW down by group before any change; run 024
+([runs/024-low-power-closure.rst](runs/024-low-power-closure.rst)) records the change
+set, the three clock tree variants, the own checks, the sign-off at commit 69a6093 and
+the breakdown after. The figures below come from run 024.
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Workload power at TT | <= 68.0 mW | 57.10 mW (revision 2: 91.57 mW) | sign-off `power`, `goals` | met |
+| Leakage at TT | <= 0.97 mW | 0.949 mW (revision 2: 0.941 mW) | sign-off `power`, `goals` | met |
+| Clock, PLAYBACK at SS | 1.0 ns | setup slack +45.9 ps | sign-off | met |
+| Setup, REALTIME / SHIFT at SS | >= 0 | +161.6 / +739.8 ps | sign-off | met |
+| Hold at SS and FF, all modes, gating checks included | >= 0 | +14.6 ps worst (FF) | sign-off | met |
+| `clk_core` skew at SS, every register and macro pin | <= 80 ps | 48.2 ps | `make lp_clock_figures` | met |
+| `clk_core` insertion from `clk_a` / `clk_b` at SS | <= 350 ps | 263.4 / 267.2 ps, mux included | `make lp_clock_figures` | met |
+| Static IR drop per rail | <= 3% | 0.70% VDD, 0.64% VSS | sign-off | met |
+| SLVT share of instances | <= 25% | 4.7% (RVT 43,707, LVT 3,351, SLVT 2,331) | `make lp_vt_share` | met |
+| Outline, ports, pins, pin order, M8/M9 | release 1.0's | frozen 7 of 7; LEF equal to release 1.0's | sign-off `frozen`, `rebuilt` | met |
+| Starting utilization | 54% | 49.8% on release 1.0's core (the gates replace enable multiplexers) | `make lp_check_floorplan` | missed (`signoff/pending`) |
+| Scan | 16 chains within 10% | 16 chains of 638 to 639, 16 of 16 shift | `make lp_check_floorplan`, `make lp_scan_shift` | met |
+| Routing layers | M1 to M7, supply M8 and M9 | met | sign-off `routing` | met |
+| Equal to revision 2 at the ports | every output, every cycle | 0 mismatches in 100,001 PLAYBACK and 100,448 REALTIME cycles with mode switches, commits and resets; planted early gate caught | `make lockstep`, `make lockstep_fault` | met |
+| Final netlist equal to the part's RTL | equivalent | equivalent | `make lp_equiv`, sign-off `equiv` | met |
+| Bench on RTL and both netlists | every run | 12 of 12; netlists from three random starts and all ones | sign-off `bench`, `gatesim` | met |
+| Coverage | 90% lines and branches | 100% / 99.1% | sign-off | met |
+| Mutants | 85% / 70% | 100% / 95% (one survivor, below) | sign-off | met |
+| Mode switch, RTL and netlist | no pulse < 500 ps, model match | 16 of 16 | `make lp_sims` | met |
+| Mode switch with SS and FF delays | no pulse < 500 ps | each pin against its own steady phase passes; steady `clk_a` gives 493.5 ps (SS) and 489.9 ps (FF) at a leaf | `make lp_switch_sdf` | missed (`signoff/pending`) |
+| Four-state reset, reset sweep | as specified | pass; 690 and 414 cases on the RTL, 690 on the netlist | `make lp_sims`, `make lp_reset_sweep` | met |
+| History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles | `make lp_latency` | met |
+| Timing models against flat timing | within 5 ps or 2% | within 0.4 ps | `make lp_compare_models` | met |
+| Own checks fail on a planted fault | every check | 4 of 4 faults caught | sign-off `faults` | met |
+| Power and leakage at SS | reported | 51.54 / 1.249 mW (release 1.0: 85.27 / 1.193 mW) | sign-off `power` at SS | -- |
+
+Open for the part, each written down with its reason:
+
+- `lp_check_floorplan` and `lp_check_floorplan_routed` read utilization_start open
+  (49.8% against 54 +- 1%), since the part keeps release 1.0's core by its own
+  specification and its gates take the place of enable multiplexers.
+- The literal 500 ps rule of the delayed mode switch, as for release 1.0
+  (`lp_switch_sdf` in `signoff/pending`); the gated branches make the tree's duty-cycle
+  distortion a little larger (489.9 ps at FF against 495.4 ps).
+- The one mutant survivor, a control mutant that sets a history's write enable
+  register in reset: the word written in reset is refilled before the settle window
+  after the reset ends, so no port sees it (argued, not proved).
+- The reset sweep draws the start state of the flip-flops only, not of the 80 clock
+  gates' latches and 11 lockup latches.
+- The items of release 1.0 stand for the part too: typical-only macro models and an LVS
+  that traces metal to the cells' pins only.
+- `make signoff` from one clean clone over all four parts, and the part's `--release`
+  run, are not yet recorded.
