@@ -9,6 +9,8 @@ three modes on one layout: PLAYBACK (`clk_a`, 1.0 GHz), REALTIME (`clk_b`, 512 M
 and SHIFT (`clk_scan`).
 A 1.2 GHz speed grade on the same outline and pin plan is built beside it and signed
 off as release 2.0 (see [Release 2.0](#release-20-12-ghz-speed-grade)).
+A low-power part on the same outline and pin plan is built beside them as release 3.0
+(see [Release 3.0](#release-30-low-power-part)).
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
@@ -109,6 +111,8 @@ sign-off, configured in `signoff/corr_slice.toml` with the locked limits in
 | `make rev2_signoff` | revision 2: the metal ECO on release 1.0's final database, its views, its own checks and the sign-off of `signoff/corr_slice_rev2.toml` |
 | `make fast_signoff` | the 1.2 GHz grade: its build under `build/fast`, views, own checks and the sign-off of `signoff/corr_slice_fast.toml` |
 | `make fast_TARGET` | any target of this table on the grade's build, for example `make fast_place` or `make fast_worst_paths` |
+| `make lp_signoff` | the low-power part: its build under `build/lp`, views, own checks, the lockstep run against revision 2 and the sign-off of `signoff/corr_slice_lp.toml` |
+| `make lp_TARGET` | any target of this table on the low-power part's build, for example `make lp_place` or `make lp_clock_figures` |
 | `make fast_endpoint_classes` | failing setup endpoints of the grade's placement by path class |
 | `make fast_commits_probe` | the bench's commits run on the grade's RTL at 16 `clk_a` periods from 0.800 to 1.000 ns, with the commit handshake's events and a table of when the later commit reaches the core (runs 020 and 021); a measurement, not an own check |
 | `make fast_commits_fault` | the same run on the grade's RTL with a planted late-take fault, which the bench must fail (run 021) |
