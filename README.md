@@ -331,8 +331,15 @@ plan's section on the part, with the breakdown and the change tied to each line,
 
 ![Final layout of the low-power part, 313.4 x 53.2 um](doc/images/layout_lp.png)
 
-**The part is signed off (SIGNOFF PASS, 32 checks) on the layout of commit f211c4b.**
-Run 023 ([runs/023-power-breakdown.rst](runs/023-power-breakdown.rst)) broke revision
+**The part is signed off (SIGNOFF PASS, 32 checks) at commit 79ce6c5, and its release
+run passes.** Run 025
+([runs/025-low-power-clean-clone-79ce6c5.rst](runs/025-low-power-clean-clone-79ce6c5.rst))
+ran `make lp_signoff THREADS=8` as one command from a clean clone of 79ce6c5 in 55.7
+minutes: the part rebuilt byte for byte to run 024's DEF, netlist and GDS, every own
+check and the lockstep pair passed, and the sign-off gave SIGNOFF PASS.
+`signoff run signoff/corr_slice_lp.toml --release` then passed on that build (exit
+status 0, 18.4 minutes). The commits after 79ce6c5 change documents, run records and
+`tools/README.rst`, and no build input. Run 023 ([runs/023-power-breakdown.rst](runs/023-power-breakdown.rst)) broke revision
 2's 91.6 mW down by group before any change; run 024
 ([runs/024-low-power-closure.rst](runs/024-low-power-closure.rst)) records the change
 set, the three clock tree variants, the own checks, the sign-off at commit 69a6093 and
@@ -381,5 +388,8 @@ Open for the part, each written down with its reason:
   gates' latches and 11 lockup latches.
 - The items of release 1.0 stand for the part too: typical-only macro models and an LVS
   that traces metal to the cells' pins only.
-- `make signoff` from one clean clone over all four parts, and the part's `--release`
-  run, are not yet recorded.
+- `make signoff` over all four parts from one clean clone (about four hours) is not yet
+  recorded; run 025 rebuilt the part alone, with release 1.0's DEF, from a clean clone.
+- Sign-off's RTL-to-netlist check rests 12 of its 31,870 compare points (lag product
+  registers) on 20,000 random cycles rather than a proof; its `equiv` check and
+  `make lp_equiv` prove the whole netlist.
