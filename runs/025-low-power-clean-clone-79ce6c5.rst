@@ -62,4 +62,5 @@ Its figures are those above, and ``record`` passed 18 of 18 against
 Not run here: ``make signoff`` over release 1.0, revision 2, the grade and the part in
 one clean clone (about four hours), so release 3.0's done-when is not yet met. Local CI
 on a clean clone of 0d19ecc with an empty ``HOME`` passed 18 of 18 steps in 28.9
-minutes at ``THREADS=6``, beside this build.
+minutes at ``THREADS=6``, beside this build, and on a clean clone of 8e12b91 in 19.0
+minutes alone.
