@@ -568,6 +568,30 @@ include tools/commits_probe.mk
 # (lockstep_fault). LOCKSTEP_REF_RTL and LOCKSTEP_DUT_RTL name other folders.
 include tools/lockstep.mk
 
+# PATCHED SOURCES
+# The grade and the low-power part are release 1.0 with revision 2's patch and then their
+# own patch applied to a copy of the RTL, model, bench, constraints, flow scripts and
+# design description. The copy's own paths are moved under it, since the constraints and
+# the flow scripts name each other from the project's root, and the copy is rewritten only
+# where its content changes, so that the stages behind it keep their stamps.
+# $(1) build folder, $(2) the part's patch, $(3) target name, $(4) the name of a variable
+# with one more command on the new copy, or nothing.
+PATCHED_COPIED = rtl model tb constraints flow design.json
+define patched_source
+	@rm -rf $(1)/src.new && mkdir -p $(1)/src.new $(1)/src
+	@cp -r $(PATCHED_COPIED) $(1)/src.new/
+	@patch -p1 -s --no-backup-if-mismatch -d $(1)/src.new < $(REV2_PATCH) || { echo "$(3): $(REV2_PATCH) does not apply"; exit 1; }
+	@patch -p1 -s --no-backup-if-mismatch -d $(1)/src.new < $(2) || { echo "$(3): $(2) does not apply"; exit 1; }
+	@sed -i -e 's#^source constraints/#source $(1)/src/constraints/#' $(1)/src.new/constraints/*.sdc
+	@sed -i -e 's#\([ {"]\)constraints/#\1$(1)/src/constraints/#g' $(1)/src.new/flow/*.tcl
+	@sed -i -e 's#"\(rtl\|model\|tb\|constraints\)/#"$(1)/src/\1/#' $(1)/src.new/design.json
+	@if grep -n '^source constraints/' $(1)/src.new/constraints/*.sdc; then echo "$(3): a constraint file still names release 1.0's"; exit 1; fi
+	$(if $(4),$($(4)))
+	@rsync -rc --delete $(1)/src.new/ $(1)/src/
+	@rm -rf $(1)/src.new
+	@echo "$(3): $(1)/src patched by $(REV2_PATCH) and $(2)"
+endef
+
 # REVISION 2
 include eco/eco.mk
 

@@ -7,27 +7,16 @@ FAST_BUILD = $(BUILD_DIR)/fast
 FAST_SRC = $(FAST_BUILD)/src
 FAST_RUN = $(abspath $(FAST_BUILD))/$(DESIGN)
 FAST_PATCH = fast/grade.patch
-FAST_COPIED = rtl model tb constraints flow design.json
 
 .PHONY: fast_src
 
-# The copy's own paths are moved under build/fast/src, since the constraints and the flow
-# scripts name each other from the project's root. The copy is rewritten only where its
-# content changes, so that the stages behind it keep their stamps.
+# The grade's copy also gets a design description at 1.0 ns, for its bench at release 1.0's
+# period.
+FAST_SRC_EXTRA = @sed -e 's\# +period_ns=0.832"\#"\#' -e 's\#"\(period\|target\)_ns": 0.833\#"\1_ns": 1.0\#' \
+  $(FAST_BUILD)/src.new/design.json > $(FAST_BUILD)/src.new/design_1ns.json
+
 fast_src:
-	@rm -rf $(FAST_BUILD)/src.new && mkdir -p $(FAST_BUILD)/src.new $(FAST_SRC)
-	@cp -r $(FAST_COPIED) $(FAST_BUILD)/src.new/
-	@patch -p1 -s --no-backup-if-mismatch -d $(FAST_BUILD)/src.new < $(REV2_PATCH) || { echo "fast_src: $(REV2_PATCH) does not apply"; exit 1; }
-	@patch -p1 -s --no-backup-if-mismatch -d $(FAST_BUILD)/src.new < $(FAST_PATCH) || { echo "fast_src: $(FAST_PATCH) does not apply"; exit 1; }
-	@sed -i -e 's#^source constraints/#source $(FAST_SRC)/constraints/#' $(FAST_BUILD)/src.new/constraints/*.sdc
-	@sed -i -e 's#\([ {"]\)constraints/#\1$(FAST_SRC)/constraints/#g' $(FAST_BUILD)/src.new/flow/*.tcl
-	@sed -i -e 's#"\(rtl\|model\|tb\|constraints\)/#"$(FAST_SRC)/\1/#' $(FAST_BUILD)/src.new/design.json
-	@if grep -n '^source constraints/' $(FAST_BUILD)/src.new/constraints/*.sdc; then echo "fast_src: a constraint file still names release 1.0's"; exit 1; fi
-	@sed -e 's# +period_ns=0.832"#"#' -e 's#"\(period\|target\)_ns": 0.833#"\1_ns": 1.0#' \
-	  $(FAST_BUILD)/src.new/design.json > $(FAST_BUILD)/src.new/design_1ns.json
-	@rsync -rc --delete $(FAST_BUILD)/src.new/ $(FAST_SRC)/
-	@rm -rf $(FAST_BUILD)/src.new
-	@echo "fast_src: $(FAST_SRC) patched by $(REV2_PATCH) and $(FAST_PATCH)"
+	$(call patched_source,$(FAST_BUILD),$(FAST_PATCH),fast_src,FAST_SRC_EXTRA)
 
 # THE GRADE'S FLOW
 # Every target of the Makefile runs on the grade as fast_TARGET, for example fast_place,

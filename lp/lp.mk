@@ -7,24 +7,10 @@ LP_BUILD = $(BUILD_DIR)/lp
 LP_SRC = $(LP_BUILD)/src
 LP_RUN = $(abspath $(LP_BUILD))/$(DESIGN)
 LP_PATCH = lp/lp.patch
-LP_COPIED = rtl model tb constraints flow design.json
 
 .PHONY: lp_src
-
-# The copy's own paths are moved under build/lp/src, as for the grade, and the copy is
-# rewritten only where its content changes.
 lp_src:
-	@rm -rf $(LP_BUILD)/src.new && mkdir -p $(LP_BUILD)/src.new $(LP_SRC)
-	@cp -r $(LP_COPIED) $(LP_BUILD)/src.new/
-	@patch -p1 -s --no-backup-if-mismatch -d $(LP_BUILD)/src.new < $(REV2_PATCH) || { echo "lp_src: $(REV2_PATCH) does not apply"; exit 1; }
-	@patch -p1 -s --no-backup-if-mismatch -d $(LP_BUILD)/src.new < $(LP_PATCH) || { echo "lp_src: $(LP_PATCH) does not apply"; exit 1; }
-	@sed -i -e 's#^source constraints/#source $(LP_SRC)/constraints/#' $(LP_BUILD)/src.new/constraints/*.sdc
-	@sed -i -e 's#\([ {"]\)constraints/#\1$(LP_SRC)/constraints/#g' $(LP_BUILD)/src.new/flow/*.tcl
-	@sed -i -e 's#"\(rtl\|model\|tb\|constraints\)/#"$(LP_SRC)/\1/#' $(LP_BUILD)/src.new/design.json
-	@if grep -n '^source constraints/' $(LP_BUILD)/src.new/constraints/*.sdc; then echo "lp_src: a constraint file still names release 1.0's"; exit 1; fi
-	@rsync -rc --delete $(LP_BUILD)/src.new/ $(LP_SRC)/
-	@rm -rf $(LP_BUILD)/src.new
-	@echo "lp_src: $(LP_SRC) patched by $(REV2_PATCH) and $(LP_PATCH)"
+	$(call patched_source,$(LP_BUILD),$(LP_PATCH),lp_src)
 
 # THE PART'S FLOW
 # Every target of the Makefile runs on the part as lp_TARGET, for example lp_place,
