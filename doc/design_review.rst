@@ -467,7 +467,9 @@ Liberty and the RTL before any change. Each is fixed in the part's change set
      - the bench on the part's RTL and both netlists; the lockstep run, 0
        mismatches over 100,001 PLAYBACK and 100,448 REALTIME cycles, and its
        planted fault (a write-stage gate that closes a cycle early), which
-       fails with 39 mismatches (run 024); sign-off's fault check
+       fails (run 024; the bench stops at its tenth report, after 39
+       differing compares); 14 further planted gate faults that change the
+       function, each caught within 20,000 cycles (run 027); sign-off's fault check
    * - LP3
      - An ``ICGx1`` RVT driving a macro's 25 fF clock pin takes about 165 ps
        at SS with 330 ps of slew, past the macro's 227 ps table, and moves the
