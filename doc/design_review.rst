@@ -452,7 +452,7 @@ Liberty and the RTL before any change. Each is fixed in the part's change set
        ``lag_valid`` and frame counter keep the free clock.
      - the locked bench (``workload``, ``stalls``, ``switch`` and the rest) on
        the part's RTL and both netlists, every frame compared word by word;
-       the lockstep run against revision 2 (runs 024 and 025)
+       the lockstep run against revision 2 (runs 024, 025 and 028)
    * - LP2
      - A bank's read-modify-write gated on the drain enable loses lag 31 of
        every quadrant at every dump, since the add and write stages run one
@@ -491,4 +491,4 @@ Liberty and the RTL before any change. Each is fixed in the part's change set
        timed at the gate's clock pin.
      - sign-off's slack check, gating checks included, in every mode and
        corner; the bench's ``stalls`` run on the part's RTL and netlists (runs
-       024 and 025, the release run)
+       024, 025 and 028, the release runs)

@@ -26,3 +26,4 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 025,2026-12-25,79ce6c5,low-power part: make lp_signoff from a clean clone then its release run,64,38921,7973,45.9,0.0,14.6,0,0,SIGNOFF PASS corr_slice_lp (32) with run 024's DEF netlist and GDS (same sha256); release 1.0 DEF 9ec3f0bc; every own check and the lockstep pair pass; 55.7 min; --release SIGNOFF PASS (18.4 min exit 0)
 026,2026-12-25,508c4d8,power breakdown at SS of release 1.0 and the low-power part (script only on existing SS power reports),64,not run,not run,not run,not run,not run,not run,not run,at SS release 1.0 85.27 mW and the part 51.54 mW; macro rclk+wclk 36.6 to 5.7 mW; flop clock pins 8.69 to 6.60 mW; clock network 4.48 to 4.82 mW; logic 9.67 to 8.61 mW; leakage 1.193 to 1.249 mW (clock tree SLVT buffers and ICGx2 +0.097 mW)
 027,2026-12-25,68810d8,lockstep fault probe: 21 more gate faults planted by hand in scratch copies of the part's RTL,64,not run,not run,not run,not run,not run,not run,not run,14 faults that change function all fail within 20000 cycles a mode; 7 pass at full length with 3 seeds (2 gates left open and power only; 4 unobservable by construction; 1 scan only); lag_data X-equal only before the first word; run end not drained
+028,2026-12-25,508c4d8,make signoff over release 1.0 / revision 2 / the grade / the low-power part from a clean clone then the part's release run,64,38921,7973,45.9,0.0,14.6,0,0,SIGNOFF PASS on all four (31/32/32/32) with every released DEF netlist and GDS rebuilt byte for byte and the part's equal to runs 024 and 025; every own script passes; 234.9 min exit 0; --release SIGNOFF PASS (18.4 min exit 0)

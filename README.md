@@ -9,12 +9,12 @@ three modes on one layout: PLAYBACK (`clk_a`, 1.0 GHz), REALTIME (`clk_b`, 512 M
 and SHIFT (`clk_scan`).
 A 1.2 GHz speed grade on the same outline and pin plan is built beside it and signed
 off as release 2.0 (see [Release 2.0](#release-20-12-ghz-speed-grade)).
-A low-power part on the same outline and pin plan is built beside them as release 3.0
-(see [Release 3.0](#release-30-low-power-part)).
+A low-power part on the same outline and pin plan is built beside them and signed off
+as release 3.0 (see [Release 3.0](#release-30-low-power-part)).
 
 ![Final layout of corr_slice, 313.4 x 53.2 um](doc/images/layout.png)
 
-The picture is the routed layout of run 007 (rebuilt byte for byte in runs 010, 013, 014, 018 and 019), drawn by `flow/picture.tcl` from the
+The picture is the routed layout of run 007 (rebuilt byte for byte in runs 010, 013, 014, 018, 019, 022 and 028), drawn by `flow/picture.tcl` from the
 final DEF and scaled by `make doc/images/layout.png`. The three history macros sit at
 the north center, the four bank macros at the inner ends of their lag quadrants, and
 the power grid's M8 and M9 straps run over the whole block.
@@ -259,8 +259,8 @@ integration, and a planted fault that takes an in-time commit one boundary late 
 it at 0.800, 0.832 and 1.000 ns. The interface specification's "Commit timing for
 software" gives drivers the same rule in `clk_cfg` time. Layout and timing figures below
 come from run 017, the grade's build at commit 80a4291
-([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)), which runs 019
-and 022 rebuilt byte for byte; the bench, coverage and mutant rows come from run 022.
+([runs/017-grade-layout-signoff.rst](runs/017-grade-layout-signoff.rst)), which runs 019,
+022 and 028 rebuilt byte for byte; the bench, coverage and mutant rows come from run 022.
 The trial that fixed the change set is run 016, and the timing correlation with
 sign-off run 015.
 
@@ -331,19 +331,23 @@ plan's section on the part, with the breakdown and the change tied to each line,
 
 ![Final layout of the low-power part, 313.4 x 53.2 um](doc/images/layout_lp.png)
 
-**The part is signed off (SIGNOFF PASS, 32 checks) at commit 79ce6c5, and its release
-run passes.** Run 025
-([runs/025-low-power-clean-clone-79ce6c5.rst](runs/025-low-power-clean-clone-79ce6c5.rst))
-ran `make lp_signoff THREADS=8` as one command from a clean clone of 79ce6c5 in 55.7
-minutes: the part rebuilt byte for byte to run 024's DEF, netlist and GDS, every own
-check and the lockstep pair passed, and the sign-off gave SIGNOFF PASS.
-`signoff run signoff/corr_slice_lp.toml --release` then passed on that build (exit
-status 0, 18.4 minutes). The commits after 79ce6c5 change documents, run records and
-`tools/README.rst`, and no build input. Run 023 ([runs/023-power-breakdown.rst](runs/023-power-breakdown.rst)) broke revision
+**The part is released as release 3.0 at commit 508c4d8 (SIGNOFF PASS, 32 checks,
+and its release run passes).** Run 028
+([runs/028-release-3.0-clean-clone-508c4d8.rst](runs/028-release-3.0-clean-clone-508c4d8.rst))
+ran `make signoff THREADS=8` as one command from a clean clone of 508c4d8 in 234.9
+minutes. It rebuilt release 1.0, revision 2 and the grade to their released DEFs,
+netlists and GDS (the same sha256) with SIGNOFF PASS on each. It built the part to GDS
+byte for byte as runs 024 and 025, with every own check and the lockstep pair passing
+and SIGNOFF PASS. `signoff run signoff/corr_slice_lp.toml --release` then passed on
+that build (SIGNOFF PASS, exit status 0, 18.4 minutes). The commits after 508c4d8 add run records and change
+documents only, and no build input. Run 025 had rebuilt the part alone from a clean
+clone of 79ce6c5. Run 023 ([runs/023-power-breakdown.rst](runs/023-power-breakdown.rst)) broke revision
 2's 91.6 mW down by group before any change; run 024
 ([runs/024-low-power-closure.rst](runs/024-low-power-closure.rst)) records the change
 set, the three clock tree variants, the own checks, the sign-off at commit 69a6093 and
-the breakdown after. The figures below come from run 024.
+the breakdown after. Run 026 breaks the power at SS down the same way, and run 027
+plants 21 more gate faults for the lockstep run. The figures below come from run 024
+and are the same in run 028.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -371,7 +375,7 @@ the breakdown after. The figures below come from run 024.
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles | `make lp_latency` | met |
 | Timing models against flat timing | within 5 ps or 2% | within 0.4 ps | `make lp_compare_models` | met |
 | Own checks fail on a planted fault | every check | 4 of 4 faults caught | sign-off `faults` | met |
-| Power and leakage at SS | reported | 51.54 / 1.249 mW (release 1.0: 85.27 / 1.193 mW) | sign-off `power` at SS | -- |
+| Power and leakage at SS | reported | 51.54 / 1.249 mW (release 1.0: 85.27 / 1.193 mW), broken down by group in run 026 | sign-off `power` at SS, `make power_breakdown` | -- |
 
 Open for the part, each written down with its reason:
 
@@ -388,8 +392,13 @@ Open for the part, each written down with its reason:
   gates' latches and 11 lockup latches.
 - The items of release 1.0 stand for the part too: typical-only macro models and an LVS
   that traces metal to the cells' pins only.
-- `make signoff` over all four parts from one clean clone (about four hours) is not yet
-  recorded; run 025 rebuilt the part alone, with release 1.0's DEF, from a clean clone.
 - Sign-off's RTL-to-netlist check rests 12 of its 31,870 compare points (lag product
   registers) on 20,000 random cycles rather than a proof; its `equiv` check and
   `make lp_equiv` prove the whole netlist.
+- The lockstep run fails on every planted gate fault that changes the function (15 of
+  15, run 027), but it cannot see a gate left open, which costs power only (17 of the
+  76 gates can stick open unseen), nor a fault on the gates' test enables, since it
+  holds `scan_en` at 0 and the RTL has no chains. It compares `lag_data` as equal while
+  both sides are X before the first word, and it does not drain the banks at its end.
+- The leakage at SS is 0.056 mW above release 1.0's, from the clock tree's SLVT leaf
+  buffers and gates (run 026). Glitch power was not run.
