@@ -3,7 +3,7 @@ Run 028: release 3.0, make signoff over all four parts from a clean clone of 508
 
 A fresh clone of commit 508c4d8 was made beside the locked specification, with
 ``build/`` a link to an empty cache folder. It ran ``make signoff THREADS=8`` as one
-command. Since 508c4d8, ``make signoff`` runs ``release_signoff``, ``rev2_signoff``,
+command. At 508c4d8, ``make signoff`` runs ``release_signoff``, ``rev2_signoff``,
 ``fast_signoff`` and ``lp_signoff`` in turn. The run took 14,094 s (234.9 minutes),
 from 02:29 to 06:24, and ended with exit status 0. The clone's work tree was still
 clean at the end. Then ``signoff run signoff/corr_slice_lp.toml --release -j 8 --out

@@ -339,9 +339,9 @@ minutes. It rebuilt release 1.0, revision 2 and the grade to their released DEFs
 netlists and GDS (the same sha256) with SIGNOFF PASS on each. It built the part to GDS
 byte for byte as runs 024 and 025, with every own check and the lockstep pair passing
 and SIGNOFF PASS. `signoff run signoff/corr_slice_lp.toml --release` then passed on
-that build (SIGNOFF PASS, exit status 0, 18.4 minutes). The commits after 508c4d8 add run records and change
-documents only, and no build input. Run 025 had rebuilt the part alone from a clean
-clone of 79ce6c5. Run 023 ([runs/023-power-breakdown.rst](runs/023-power-breakdown.rst)) broke revision
+that build (SIGNOFF PASS, exit status 0, 18.4 minutes). The commits after 508c4d8 add
+run records and change documents only, and no build input. Run 025 had rebuilt the
+part alone from a clean clone of 79ce6c5. Run 023 ([runs/023-power-breakdown.rst](runs/023-power-breakdown.rst)) broke revision
 2's 91.6 mW down by group before any change; run 024
 ([runs/024-low-power-closure.rst](runs/024-low-power-closure.rst)) records the change
 set, the three clock tree variants, the own checks, the sign-off at commit 69a6093 and
@@ -397,8 +397,8 @@ Open for the part, each written down with its reason:
   `make lp_equiv` prove the whole netlist.
 - The lockstep run fails on every planted gate fault that changes the function (15 of
   15, run 027), but it cannot see a gate left open, which costs power only (17 of the
-  76 gates can stick open unseen), nor a fault on the gates' test enables, since it
-  holds `scan_en` at 0 and the RTL has no chains. It compares `lag_data` as equal while
+  76 gates can stick open unseen), nor test enables tied low, since it holds `scan_en`
+  at 0 and the RTL has no chains. It compares `lag_data` as equal while
   both sides are X before the first word, and it does not drain the banks at its end.
 - The leakage at SS is 0.056 mW above release 1.0's, from the clock tree's SLVT leaf
   buffers and gates (run 026). Glitch power was not run.
