@@ -299,7 +299,7 @@ ir_estimate: $(if $(filter $(RUN_DIR)/%,$(IR_DB)),$(IR_DB))
 # its routed layout, with the TSV and RST tables written to POWER_OUT_DIR. POWER_LIMITS
 # gives the macros' fixed power that sign-off adds.
 POWER_DIR ?= $(BUILD_DIR)/signoff/rev2_power_breakdown/power
-POWER_NETLIST ?= $(BUILD_DIR)/rev2/corr_slice/eco.v
+POWER_NETLIST ?= $(BUILD_DIR)/rev2/corr_slice/final.v
 POWER_ACTIVITY ?= $(dir $(POWER_DIR:/=))activity/activity.tcl
 POWER_LIMITS ?= signoff/corr_slice.limits.toml
 POWER_LIBS ?= $(foreach vt,$(VT_TAGS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib.gz)) \
@@ -345,13 +345,14 @@ clean:
 FORCE:
 
 # CI
-# The function checks of both releases, the flow through placement with its checks,
-# equivalence of the stitched netlist with the RTL, the early sign-off on the placed DEF and
-# the floorplan check, for release 1.0, the grade and the low-power part, and the lockstep
+# The function checks, the flow through placement with its checks, equivalence of the
+# stitched netlist with the RTL, the early sign-off on the placed DEF and the floorplan
+# check, for release 1.0, revision 2, the grade and the low-power part, and the lockstep
 # run of the part's RTL against revision 2's with its planted fault.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= ci_function ci_rev2_function ci_flow equiv ci_early check_floorplan fast_ci_function fast_ci_flow fast_equiv fast_ci_early fast_check_floorplan \
+CI_STEPS ?= ci_function ci_flow equiv ci_early check_floorplan ci_rev2_function rev2_ci_flow rev2_equiv rev2_ci_early rev2_check_floorplan \
+  fast_ci_function fast_ci_flow fast_equiv fast_ci_early fast_check_floorplan \
   lp_ci_function lp_ci_flow lp_equiv lp_ci_early lp_check_floorplan lockstep lockstep_fault
 
 .PHONY: ci ci_function ci_early check-tools signoff release_signoff
@@ -574,14 +575,18 @@ include tools/lockstep.mk
 # design description. The copy's own paths are moved under it, since the constraints and
 # the flow scripts name each other from the project's root, and the copy is rewritten only
 # where its content changes, so that the stages behind it keep their stamps.
-# $(1) build folder, $(2) the part's patch, $(3) target name, $(4) the name of a variable
-# with one more command on the new copy, or nothing.
+# $(1) build folder, $(2) the part's own patch or nothing, $(3) target name, $(4) the name
+# of a variable with one more command on the new copy, or nothing. Every part takes
+# revision 2's patch and the port mends before its own patch. PORTS_PATCH= leaves the
+# mends out, for a copy as the parts were before them.
 PATCHED_COPIED = rtl model tb constraints flow design.json
+PORTS_PATCH ?= eco/ports.patch
 define patched_source
 	@rm -rf $(1)/src.new && mkdir -p $(1)/src.new $(1)/src
 	@cp -r $(PATCHED_COPIED) $(1)/src.new/
-	@patch -p1 -s --no-backup-if-mismatch -d $(1)/src.new < $(REV2_PATCH) || { echo "$(3): $(REV2_PATCH) does not apply"; exit 1; }
-	@patch -p1 -s --no-backup-if-mismatch -d $(1)/src.new < $(2) || { echo "$(3): $(2) does not apply"; exit 1; }
+	@for patch_file in $(REV2_PATCH) $(PORTS_PATCH) $(2); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(1)/src.new < $$patch_file || { echo "$(3): $$patch_file does not apply"; exit 1; }; \
+	  done
 	@sed -i -e 's#^source constraints/#source $(1)/src/constraints/#' $(1)/src.new/constraints/*.sdc
 	@sed -i -e 's#\([ {"]\)constraints/#\1$(1)/src/constraints/#g' $(1)/src.new/flow/*.tcl
 	@sed -i -e 's#"\(rtl\|model\|tb\|constraints\)/#"$(1)/src/\1/#' $(1)/src.new/design.json
@@ -589,7 +594,7 @@ define patched_source
 	$(if $(4),$($(4)))
 	@rsync -rc --delete $(1)/src.new/ $(1)/src/
 	@rm -rf $(1)/src.new
-	@echo "$(3): $(1)/src patched by $(REV2_PATCH) and $(2)"
+	@echo "$(3): $(1)/src patched by $(strip $(REV2_PATCH) $(PORTS_PATCH) $(2))"
 endef
 
 # REVISION 2

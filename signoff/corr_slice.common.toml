@@ -1,5 +1,6 @@
 # Ports, macros, scan and crossings of release 1.0 (corr_slice.toml), revision 2
-# (corr_slice_rev2.toml) and the 1.2 GHz grade (corr_slice_fast.toml)
+# (corr_slice_rev2.toml), the 1.2 GHz grade (corr_slice_fast.toml) and the low-power part
+# (corr_slice_lp.toml)
 
 # CLOCK, RESET AND SELECT PINS
 # These pins come from the same buffers as the data pins.
@@ -84,11 +85,6 @@ reason = "commit acknowledge, a level on clk_core taken by a two-stage synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cross.snapshot_toggle*"]
-reason = "status snapshot toggle, taken by a two-stage synchronizer on clk_cfg"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["mode_sel"]
 reason = "asynchronous source select pin, taken by two-stage synchronizers on clk_core, clk_a and clk_b"
 
@@ -108,13 +104,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["SHIFT"]
 reason = "asynchronous resets, released through the same synchronizers, with the clk_cfg one on clk_scan"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_cross.hold_set*"]
-reason = "held configuration set, still while the commit request is high and loaded only under commit_take, which follows the request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_cross.snapshot_held*"]
-reason = "held status snapshot, still for 255 clk_core cycles after its toggle and loaded on a change of the synchronized toggle"

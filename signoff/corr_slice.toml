@@ -108,3 +108,19 @@ built = "build/corr_slice/views/corr_slice_shift_ss.lib"
 [[rebuilt]]
 committed = "views/corr_slice_shift_ff.lib"
 built = "build/corr_slice/views/corr_slice_shift_ff.lib"
+
+# CROSSINGS OF THE COMMIT AND SNAPSHOT TRANSFERS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.snapshot_toggle*"]
+reason = "status snapshot toggle, taken by a two-stage synchronizer on clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.hold_set*"]
+reason = "held configuration set, still while the commit request is high and loaded only under commit_take, which follows the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.snapshot_held*"]
+reason = "held status snapshot, still for 255 clk_core cycles after its toggle and loaded on a change of the synchronized toggle"

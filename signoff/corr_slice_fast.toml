@@ -1,6 +1,6 @@
 # The 1.2 GHz speed grade: revision 2's function, laid out again on release 1.0's
 # outline, pins and grid (fast/)
-include = ["signoff/corr_slice_fast.limits.toml", "signoff/corr_slice.common.toml"]
+include = ["signoff/corr_slice_fast.limits.toml", "signoff/corr_slice.common.toml", "signoff/corr_slice.snapshot.toml"]
 name = "corr_slice_fast"
 design = "build/fast/src/$design_file"
 

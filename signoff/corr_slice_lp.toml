@@ -1,6 +1,6 @@
 # The low-power part: revision 2's function with clock gates on the register-file ports and
 # register groups, laid out again on release 1.0's outline, pins and grid (lp/)
-include = ["signoff/corr_slice_lp.limits.toml", "signoff/corr_slice.common.toml"]
+include = ["signoff/corr_slice_lp.limits.toml", "signoff/corr_slice.common.toml", "signoff/corr_slice.snapshot.toml"]
 name = "corr_slice_lp"
 design = "build/lp/src/design.json"
 
