@@ -176,8 +176,8 @@
 -    // the first cycle after reset clears the accumulators but ends no dump,
 -    // so its completion is not reported.
 +    // Dumps count valid cycles at the head of the lag lines. The first cycle
-+    // of a dump clears the accumulators, and the last one loads the shadows,
-+    // so a dump ends without waiting for the next sample.
++    // of a dump clears the accumulators, and the last one loads the shadows a
++    // cycle later, so a dump ends without waiting for the next sample.
      reg  [7:0] dump_count_q;
 -    reg        dump_reported_q;
      wire       line_restart = line_valid && dump_count_q == 8'd0;
@@ -231,27 +231,23 @@
          .in_narrow_count  (count_y),
 --- a/rtl/lag_cell.v
 +++ b/rtl/lag_cell.v
-@@ -9,7 +9,8 @@ module lag_cell (
-     input  wire [15:0] wide,           // four D samples, earliest in the low bits
+@@ -10,6 +10,7 @@ module lag_cell (
      input  wire [23:0] wide_triple,    // 3D of the same samples
      input  wire        accumulate,
--    input  wire        restart,
-+    input  wire        restart,        // first product of a dump
-+    input  wire        last,           // last product of a dump
+     input  wire        restart,
++    input  wire        load,           // the cycle after a dump's last product
      input  wire        chain_shift,
      input  wire [15:0] chain_in,
      output wire [15:0] chain_out
-@@ -51,8 +52,8 @@ module lag_cell (
+@@ -51,7 +52,7 @@ module lag_cell (
      end
  
      always @(posedge clk) begin
 -        if (accumulate && restart) begin
--            shadow_q <= accumulator_q;
-+        if (accumulate && last) begin
-+            shadow_q <= accumulator_next;
++        if (load) begin
+             shadow_q <= accumulator_q;
          end else if (chain_shift) begin
              shadow_q <= chain_in;
-         end
 --- a/rtl/lag_quadrant.v
 +++ b/rtl/lag_quadrant.v
 @@ -8,6 +8,7 @@ module lag_quadrant #(
@@ -270,11 +266,12 @@
      reg  [4*GROUPS-1:0]  negate_q;
      reg  [4*GROUPS-1:0]  triple_q;
      reg  [3*GROUPS-1:0]  count_q;
-@@ -33,9 +35,11 @@ module lag_quadrant #(
+@@ -33,9 +35,12 @@ module lag_quadrant #(
      reg  [72*GROUPS-1:0] wide_triple_q;
      reg  [GROUPS-1:0]    product_valid_q;
      reg  [GROUPS-1:0]    product_restart_q;
 +    reg  [GROUPS-1:0]    product_last_q;
++    reg  [GROUPS-1:0]    shadow_load_q;
  
      wire [GROUPS:0]      feed_valid = {valid_q, in_valid};
      wire [GROUPS:0]      feed_restart = {restart_q, in_restart};
@@ -282,7 +279,26 @@
      wire [4*GROUPS+3:0]  feed_negate = {negate_q, in_narrow_negate};
      wire [4*GROUPS+3:0]  feed_triple = {triple_q, in_narrow_triple};
      wire [3*GROUPS+2:0]  feed_count = {count_q, in_narrow_count};
-@@ -71,6 +75,8 @@ module lag_quadrant #(
+@@ -57,20 +62,26 @@ module lag_quadrant #(
+                 assign feed_wide_triple[24*g +: 24] = wide_triple_q[72*(g-1) +: 24];
+             end
+ 
+-            // VALID AND DUMP STROBE
++            // VALID AND DUMP STROBES
++            // The shadows load in the cycle after a dump's last product, whether or not
++            // the next dump has begun.
+             always @(posedge clk) begin
+                 if (rst) begin
+                     valid_q[g] <= 1'b0;
+                     product_valid_q[g] <= 1'b0;
++                    shadow_load_q[g] <= 1'b0;
+                 end else begin
+                     valid_q[g] <= feed_valid[g];
+                     product_valid_q[g] <= valid_q[g];
++                    shadow_load_q[g] <= product_valid_q[g] && product_last_q[g];
+                 end
+             end
+ 
              always @(posedge clk) begin
                  restart_q[g] <= feed_restart[g];
                  product_restart_q[g] <= restart_q[g];
@@ -291,20 +307,20 @@
              end
  
              // NARROW BROADCAST AND WIDE LINE
-@@ -97,6 +103,7 @@ module lag_quadrant #(
+@@ -97,6 +108,7 @@ module lag_quadrant #(
                      .wide_triple   (wide_triple_q[72*g+6*(8-j) +: 24]),
                      .accumulate    (product_valid_q[g]),
                      .restart       (product_restart_q[g]),
-+                    .last          (product_last_q[g]),
++                    .load          (shadow_load_q[g]),
                      .chain_shift   (chain_shift),
                      .chain_in      (chain[16*(8*g+j+1) +: 16]),
                      .chain_out     (chain[16*(8*g+j) +: 16])
-@@ -106,7 +113,7 @@ module lag_quadrant #(
+@@ -106,7 +118,7 @@ module lag_quadrant #(
      endgenerate
  
      // DUMP DONE
 -    assign dump_done = product_valid_q[GROUPS-1] && product_restart_q[GROUPS-1];
-+    assign dump_done = product_valid_q[GROUPS-1] && product_last_q[GROUPS-1];
++    assign dump_done = shadow_load_q[GROUPS-1];
  
  endmodule
  
