@@ -231,20 +231,21 @@
          .in_narrow_count  (count_y),
 --- a/rtl/lag_cell.v
 +++ b/rtl/lag_cell.v
-@@ -10,6 +10,7 @@ module lag_cell (
+@@ -10,6 +10,8 @@ module lag_cell (
      input  wire [23:0] wide_triple,    // 3D of the same samples
      input  wire        accumulate,
      input  wire        restart,
-+    input  wire        load,           // the cycle after a dump's last product
++    input  wire        load_valid,     // accumulate, a cycle late
++    input  wire        load_last,      // last product of a dump, a cycle late
      input  wire        chain_shift,
      input  wire [15:0] chain_in,
      output wire [15:0] chain_out
-@@ -51,7 +52,7 @@ module lag_cell (
+@@ -51,7 +53,7 @@ module lag_cell (
      end
  
      always @(posedge clk) begin
 -        if (accumulate && restart) begin
-+        if (load) begin
++        if (load_valid && load_last) begin
              shadow_q <= accumulator_q;
          end else if (chain_shift) begin
              shadow_q <= chain_in;
@@ -266,12 +267,13 @@
      reg  [4*GROUPS-1:0]  negate_q;
      reg  [4*GROUPS-1:0]  triple_q;
      reg  [3*GROUPS-1:0]  count_q;
-@@ -33,9 +35,12 @@ module lag_quadrant #(
+@@ -33,9 +35,13 @@ module lag_quadrant #(
      reg  [72*GROUPS-1:0] wide_triple_q;
      reg  [GROUPS-1:0]    product_valid_q;
      reg  [GROUPS-1:0]    product_restart_q;
 +    reg  [GROUPS-1:0]    product_last_q;
-+    reg  [GROUPS-1:0]    shadow_load_q;
++    reg  [GROUPS-1:0]    load_valid_q;
++    reg  [GROUPS-1:0]    load_last_q;
  
      wire [GROUPS:0]      feed_valid = {valid_q, in_valid};
      wire [GROUPS:0]      feed_restart = {restart_q, in_restart};
@@ -279,7 +281,7 @@
      wire [4*GROUPS+3:0]  feed_negate = {negate_q, in_narrow_negate};
      wire [4*GROUPS+3:0]  feed_triple = {triple_q, in_narrow_triple};
      wire [3*GROUPS+2:0]  feed_count = {count_q, in_narrow_count};
-@@ -57,20 +62,26 @@ module lag_quadrant #(
+@@ -57,20 +63,27 @@ module lag_quadrant #(
                  assign feed_wide_triple[24*g +: 24] = wide_triple_q[72*(g-1) +: 24];
              end
  
@@ -291,11 +293,11 @@
                  if (rst) begin
                      valid_q[g] <= 1'b0;
                      product_valid_q[g] <= 1'b0;
-+                    shadow_load_q[g] <= 1'b0;
++                    load_valid_q[g] <= 1'b0;
                  end else begin
                      valid_q[g] <= feed_valid[g];
                      product_valid_q[g] <= valid_q[g];
-+                    shadow_load_q[g] <= product_valid_q[g] && product_last_q[g];
++                    load_valid_q[g] <= product_valid_q[g];
                  end
              end
  
@@ -304,23 +306,25 @@
                  product_restart_q[g] <= restart_q[g];
 +                last_q[g] <= feed_last[g];
 +                product_last_q[g] <= last_q[g];
++                load_last_q[g] <= product_last_q[g];
              end
  
              // NARROW BROADCAST AND WIDE LINE
-@@ -97,6 +108,7 @@ module lag_quadrant #(
+@@ -97,6 +110,8 @@ module lag_quadrant #(
                      .wide_triple   (wide_triple_q[72*g+6*(8-j) +: 24]),
                      .accumulate    (product_valid_q[g]),
                      .restart       (product_restart_q[g]),
-+                    .load          (shadow_load_q[g]),
++                    .load_valid    (load_valid_q[g]),
++                    .load_last     (load_last_q[g]),
                      .chain_shift   (chain_shift),
                      .chain_in      (chain[16*(8*g+j+1) +: 16]),
                      .chain_out     (chain[16*(8*g+j) +: 16])
-@@ -106,7 +118,7 @@ module lag_quadrant #(
+@@ -106,7 +121,7 @@ module lag_quadrant #(
      endgenerate
  
      // DUMP DONE
 -    assign dump_done = product_valid_q[GROUPS-1] && product_restart_q[GROUPS-1];
-+    assign dump_done = shadow_load_q[GROUPS-1];
++    assign dump_done = load_valid_q[GROUPS-1] && load_last_q[GROUPS-1];
  
  endmodule
  
