@@ -569,6 +569,12 @@ include tools/commits_probe.mk
 # (lockstep_fault). LOCKSTEP_REF_RTL and LOCKSTEP_DUT_RTL name other folders.
 include tools/lockstep.mk
 
+# PORT DEFECTS
+# Directed runs for the end of a stream and a RATIO change between codes 2 and 3, on any
+# part as rev2_ports, fast_ports or lp_ports. Release 1.0's own RTL has neither mend, so
+# plain make ports fails on it.
+include tools/ports.mk
+
 # PATCHED SOURCES
 # The grade and the low-power part are release 1.0 with revision 2's patch and then their
 # own patch applied to a copy of the RTL, model, bench, constraints, flow scripts and
