@@ -347,13 +347,14 @@ FORCE:
 # CI
 # The function checks, the flow through placement with its checks, equivalence of the
 # stitched netlist with the RTL, the early sign-off on the placed DEF and the floorplan
-# check, for release 1.0, revision 2, the grade and the low-power part, and the lockstep
-# run of the part's RTL against revision 2's with its planted fault.
+# check, for release 1.0, revision 2, the grade and the low-power part, the port runs of
+# the three parts, and the lockstep run of the part's RTL against revision 2's with its
+# planted fault.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= ci_function ci_flow equiv ci_early check_floorplan ci_rev2_function rev2_ci_flow rev2_equiv rev2_ci_early rev2_check_floorplan \
-  fast_ci_function fast_ci_flow fast_equiv fast_ci_early fast_check_floorplan \
-  lp_ci_function lp_ci_flow lp_equiv lp_ci_early lp_check_floorplan lockstep lockstep_fault
+CI_STEPS ?= ci_function ci_flow equiv ci_early check_floorplan ci_rev2_function rev2_ports rev2_ci_flow rev2_equiv rev2_ci_early rev2_check_floorplan \
+  fast_ci_function fast_ports fast_ci_flow fast_equiv fast_ci_early fast_check_floorplan \
+  lp_ci_function lp_ports lp_ci_flow lp_equiv lp_ci_early lp_check_floorplan lockstep lockstep_fault
 
 .PHONY: ci ci_function ci_early check-tools signoff release_signoff
 ci:

@@ -33,7 +33,9 @@ rev2_%: rev2_src
 # to release 1.0's final DEF.
 .PHONY: rev2_checks rev2_signoff rev2_views_commit
 rev2_checks: rev2_src
-	$(MAKE) --no-print-directory rev2_own_checks
+	@status=0; $(MAKE) --no-print-directory rev2_own_checks || status=1; \
+	  $(MAKE) --no-print-directory rev2_ports || status=1; \
+	  exit $$status
 
 rev2_signoff: rev2_gds $(RUN_DIR)/final.def
 	$(MAKE) --no-print-directory rev2_views

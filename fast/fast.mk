@@ -56,7 +56,9 @@ fast_commits_fault: fast_src
 	  COMMITS_PROBE_BENCH=$(FAST_SRC)/tb/corr_slice_tb.sv
 
 fast_checks: fast_src
-	$(MAKE) --no-print-directory fast_own_checks $(FAST_SIM_ARGS)
+	@status=0; $(MAKE) --no-print-directory fast_own_checks $(FAST_SIM_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory fast_ports || status=1; \
+	  exit $$status
 
 # Rebuilds the grade from its sources, writes its views and their sums, runs the own
 # checks and the whole sign-off of signoff/corr_slice_fast.toml, whose frozen pins are

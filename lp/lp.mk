@@ -38,7 +38,7 @@ lockstep lockstep_fault: lp_src
 .PHONY: lp_checks lp_signoff lp_views_commit
 lp_checks: lp_src
 	@status=0; $(MAKE) --no-print-directory lp_own_checks || status=1; \
-	  $(MAKE) --no-print-directory lockstep lockstep_fault || status=1; \
+	  $(MAKE) --no-print-directory lp_ports lockstep lockstep_fault || status=1; \
 	  exit $$status
 
 lp_signoff: lp_gds $(RUN_DIR)/final.def
