@@ -17,20 +17,20 @@ corr_slice,timed_endpoints,63125
 corr_slice,wire_length_um,237865
 corr_slice-rev2,bench_lags,64
 corr_slice-rev2,bench_products_per_cycle,512
-corr_slice-rev2,cell_area_um2,8516.89
+corr_slice-rev2,cell_area_um2,8540.28
 corr_slice-rev2,core_area_um2,16275.8
 corr_slice-rev2,die_area_um2,16670.6
-corr_slice-rev2,excepted_endpoints,768
-corr_slice-rev2,exceptions,30
-corr_slice-rev2,hold_slack_ns,0.017866
+corr_slice-rev2,excepted_endpoints,760
+corr_slice-rev2,exceptions,32
+corr_slice-rev2,hold_slack_ns,0.017308
 corr_slice-rev2,max_delays_ns,1
 corr_slice-rev2,period_ns,1
-corr_slice-rev2,power_mw,91.568
+corr_slice-rev2,power_mw,91.4837
 corr_slice-rev2,products_per_lag_margin,0
-corr_slice-rev2,setup_slack_ns,0.062428
-corr_slice-rev2,synth_cells,47291
-corr_slice-rev2,timed_endpoints,63125
-corr_slice-rev2,wire_length_um,238494
+corr_slice-rev2,setup_slack_ns,0.044221
+corr_slice-rev2,synth_cells,46986
+corr_slice-rev2,timed_endpoints,63512
+corr_slice-rev2,wire_length_um,219198
 corr_slice_fast,bench_lags,64
 corr_slice_fast,bench_products_per_cycle,512
 corr_slice_fast,cell_area_um2,8888.77
