@@ -13,6 +13,7 @@ module ports_tb;
   localparam bit [5:0] FLAGS_NONE = 6'b000000;
   localparam bit [5:0] FLAGS_COMMIT = 6'b000010;
   localparam bit [5:0] FLAGS_FIRST = 6'b000011;  // RESET and COMMIT
+  localparam bit [5:0] FLAGS_ABORTED = 6'b101010;  // DROPPED, ABORT and COMMIT
 
   // PORT START VALUES
   localparam bit LAG_READY_START = 1;
@@ -68,6 +69,7 @@ module ports_tb;
   int delay_narrow = 3;
   int delay_wide_x = 70;
   int delay_wide_y = 21;
+  int int_len = 1;
 
   // SAMPLES
   // Samples start long after the core reset and the source never changes, so the core
@@ -132,11 +134,11 @@ module ports_tb;
     return -1;
   endfunction
 
-  // Rising edges from the one that took the last cycle of the dump to the one that took the
-  // header, for one-dump integrations
+  // Rising edges from the one that took the integration's last cycle to the one that took
+  // the header
   function automatic longint latency_of(frame_record frame);
     longint last_v;
-    last_v = DUMP_CYCLES * (d0_of(frame) + 1) - 1;
+    last_v = DUMP_CYCLES * (d0_of(frame) + int_len) - 1;
     if (last_v >= take_edge.size())
       return -1;
     return frame.clock_edge - take_edge[last_v];
@@ -144,8 +146,12 @@ module ports_tb;
 
   // PORT EDGE
   // The lag port is read and the sample port driven at the falling edge, so a word or
-  // sample seen here transfers at the next rising edge.
+  // sample seen here transfers at the next rising edge. lag_ready follows stall here too,
+  // because it reaches the output register without a flip-flop.
+  bit stall = 0;
+
   always @(negedge clk_core) begin
+    lag_ready = !stall;
     if (rst_core_n && lag_valid === 1'b1 && lag_ready === 1'b1)
       receive_word(lag_data, edges + 1);
     if (samples_on && (sample_limit < 0 || taken < sample_limit)) begin
@@ -166,7 +172,7 @@ module ports_tb;
   task automatic write_set();
     reg_write(ADDR_CONTROL, 1);
     reg_write(ADDR_RATIO, ratio);
-    reg_write(ADDR_INT_LEN, 1);
+    reg_write(ADDR_INT_LEN, int_len);
     reg_write(ADDR_DELAY_NARROW, delay_narrow);
     reg_write(ADDR_DELAY_WIDE_X, delay_wide_x);
     reg_write(ADDR_DELAY_WIDE_Y, delay_wide_y);
@@ -231,8 +237,8 @@ module ports_tb;
       fail($sformatf("%s holds %0d of %0d lag words", name, frame.words.size(), 2 * lags));
       return;
     end
-    if (!model.frame(0, 0, lags, d0, sequence_number, flags, ratio, delay_narrow, delay_wide_x, delay_wide_y, 1, lags,
-                     expected)) begin
+    if (!model.frame(0, 0, lags, d0, sequence_number, flags, ratio, delay_narrow, delay_wide_x, delay_wide_y, int_len,
+                     lags, expected)) begin
       fail($sformatf("%s: the model cannot form it from the taken cycles", name));
       return;
     end
@@ -437,6 +443,106 @@ module ports_tb;
       fail($sformatf("%0d frames carry COMMIT after the first, expected %0d", commits, change_start.size()));
   endtask
 
+  // ABORT WHILE A FRAME WAITS
+  // The integrations run two dumps each. Only an integration whose first dump is kept while
+  // it is still open records that buffer as its own, and a one-dump integration has always
+  // ended by then. lag_ready falls after the first frame, so the held integration after it
+  // ends with its frame waiting in its buffer. An ABORT commit, written +abort_lead clk_core
+  // cycles after the held integration's last sample, drops the next integration in its
+  // first dump. The integration that starts after the settle window has its first dump kept
+  // while the held frame still waits, and lag_ready rises halfway through its second dump.
+  int abort_lead = 64;
+  longint commit_ack_edge = -1;
+  longint presented_edge = -1;
+
+  always @(posedge reg_ack)
+    if (reg_we === 1'b1 && reg_addr == ADDR_COMMIT)
+      commit_ack_edge = edges;
+
+  always @(negedge clk_core)
+    if (stall && lag_valid === 1'b1 && presented_edge < 0)
+      presented_edge = edges;
+
+  task automatic run_abort_stall();
+    longint held_dump;
+    longint held_last_edge;
+    longint abort_ack_edge;
+    longint release_v;
+    longint release_edge;
+    longint after_dump;
+    int_len = 2;
+    void'($value$plusargs("abort_lead=%d", abort_lead));
+    note($sformatf("ABORT while a frame waits: %s, INT_LEN %0d, delays %0d %0d %0d", source_name(), int_len,
+                   delay_narrow, delay_wide_x, delay_wide_y));
+
+    write_set();
+    commit_set();
+    reg_write(ADDR_CONTROL, 3);  // ENABLE and ABORT, staged
+    samples_on = 1;
+
+    // First frame, then the port stalls
+    wait_frames(1, 8);
+    if (errors > 0)
+      return;
+    stall = 1;
+    held_dump = d0_of(frames[0]) + int_len;
+
+    // ABORT in the next integration's first dump
+    wait_taken(DUMP_CYCLES * (held_dump + int_len));
+    held_last_edge = take_edge[DUMP_CYCLES * (held_dump + int_len) - 1];
+    while (edges < held_last_edge + abort_lead)
+      @(posedge clk_core);
+    commit_set();
+    abort_ack_edge = commit_ack_edge;
+    $display("FIGURE held_presented_cycles %0d", presented_edge - held_last_edge);
+    $display("FIGURE abort_ack_cycles %0d", abort_ack_edge - held_last_edge);
+
+    // The earliest integration after the abort starts at dump held_dump + 3. lag_ready
+    // rises halfway through its second dump.
+    release_v = DUMP_CYCLES * (held_dump + 4) + DUMP_CYCLES / 2;
+    wait_taken(release_v);
+    release_edge = edges;
+    stall = 0;
+    $display("FIGURE release_cycles %0d", release_edge - held_last_edge);
+    wait_frames(4, 6);
+    samples_on = 0;
+
+    // Held frame, abort frame and the one after
+    list_frames();
+    if (frames.size() != 4) begin
+      fail($sformatf("%0d frames, expected 4", frames.size()));
+      return;
+    end
+    check_frame(0, 0, FLAGS_FIRST);
+    check_frame(1, 1, FLAGS_NONE);
+    check_frame(2, 3, FLAGS_ABORTED);
+    check_frame(3, 4, FLAGS_NONE);
+    if (d0_of(frames[1]) != held_dump)
+      fail($sformatf("frame 1 starts at dump %0d, expected the held integration at dump %0d", d0_of(frames[1]),
+                     held_dump));
+    if (frames[1].clock_edge <= release_edge)
+      fail($sformatf("the held header transferred at clk_core edge %0d, before lag_ready rose at edge %0d",
+                     frames[1].clock_edge, release_edge));
+    else
+      $display("FIGURE held_header_after_release_cycles %0d", frames[1].clock_edge - release_edge);
+    after_dump = d0_of(frames[2]);
+    if (after_dump < held_dump + int_len + 1)
+      fail($sformatf("the integration after the abort starts at dump %0d, inside the dropped one at dump %0d",
+                     after_dump, held_dump + int_len));
+
+    // The case proves nothing unless the held frame was ready before the ABORT and the first
+    // dump after it ended well before the release. An ABORT before the held integration's
+    // last drain would find its buffer still filling, which marks it full again later.
+    if (presented_edge < 0 || abort_ack_edge <= presented_edge)
+      fail($sformatf("the ABORT acknowledge at clk_core edge %0d came before the held header was presented (edge %0d)",
+                     abort_ack_edge, presented_edge));
+    if (DUMP_CYCLES * (after_dump + 1) + 64 > release_v)
+      fail($sformatf("the integration after the abort starts at dump %0d, too late to be kept before lag_ready rises at v = %0d",
+                     after_dump, release_v));
+    if (d0_of(frames[3]) != after_dump + int_len)
+      fail($sformatf("frame 3 starts at dump %0d, expected %0d", d0_of(frames[3]), after_dump + int_len));
+  endtask
+
   // WATCHDOG
   initial begin
     #2ms;
@@ -474,7 +580,8 @@ module ports_tb;
     case (test)
       "flush": run_flush();
       "ratio": run_ratio();
-      default: fail($sformatf("+test=%s names no case (flush or ratio)", test));
+      "abort_stall": run_abort_stall();
+      default: fail($sformatf("+test=%s names no case (flush, ratio or abort_stall)", test));
     endcase
     finish_run();
   end
