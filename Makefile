@@ -573,9 +573,9 @@ include tools/commits_probe.mk
 include tools/lockstep.mk
 
 # PORT DEFECTS
-# Directed runs for the end of a stream and a RATIO change between codes 2 and 3, on any
-# part as rev2_ports, fast_ports or lp_ports. Release 1.0's own RTL has neither mend, so
-# plain make ports fails on it.
+# Directed runs for the end of a stream, a RATIO change between codes 2 and 3 and an ABORT
+# while a frame waits for lag_ready, on any part as rev2_ports, fast_ports or lp_ports.
+# Release 1.0's own RTL has neither mend, so plain make ports fails on it.
 include tools/ports.mk
 
 # PATCHED SOURCES
