@@ -204,20 +204,25 @@ ordinary ``clk_scan`` paths, the lockup latches included.
    * - ``u_cfg_cross.hold_set*``
      - clock ``clk_core``
      - PLAYBACK, REALTIME
-     - The hold register is still while the request is high, and the core
-       loads it only under ``commit_take``, which follows the request
-       synchronizer.
-   * - ``u_cfg_cross.snapshot_toggle*``
+     - Only an accepted commit writes the hold register, while the core sees
+       no request, and the core loads it only under ``commit_take``, which
+       follows the request synchronizer.
+   * - ``u_cfg_cross.snapshot_request*``
      - ``u_cfg_cross.u_snapshot_sync.stage_1*``
      - PLAYBACK, REALTIME
-     - The snapshot toggle is a level on ``clk_core``, taken by a two-stage
+     - The snapshot request is a level on ``clk_core``, taken by a two-stage
        synchronizer on ``clk_cfg``.
+   * - ``u_cfg_cross.snapshot_ack*``
+     - ``u_cfg_cross.u_snapshot_ack_sync.stage_1*``
+     - PLAYBACK, REALTIME
+     - The snapshot acknowledge is a level on ``clk_cfg``, taken by a
+       two-stage synchronizer on ``clk_core``.
    * - ``u_cfg_cross.snapshot_held*``
      - clock ``clk_cfg``
      - PLAYBACK, REALTIME
-     - The held snapshot is still for 255 ``clk_core`` cycles after the
-       toggle, and ``clk_cfg`` loads it only on a change of the synchronized
-       toggle.
+     - The held snapshot is still from its request until the core sees the
+       acknowledge, and ``clk_cfg`` loads it only on a rise of the
+       synchronized request.
    * - through ``scan_lockup_*/Q``
      - any
      - PLAYBACK, REALTIME
@@ -319,10 +324,13 @@ and discard an incomplete one. ``lag_ready`` drives the slice's output
 register directly and has 400 ps of input delay budgeted in PLAYBACK, so the
 receiver must launch it from a register near the south edge.
 
-The lag latency was measured on the RTL by ``make latency``. A history read
-reaches the product registers of lag groups 0 to 3 after 3, 4, 5 and 6
-``clk_core`` cycles, and a sample at the sample port reaches the lag port 56
-``clk_core`` cycles later at each ratio (1, 2 and 4).
+The lag latency was measured on the RTL by ``make rev2_latency``. A history
+read reaches the product registers of lag groups 0 to 3 after 3, 4, 5 and 6
+``clk_core`` cycles. An integration's header is on ``lag_data`` 56 ``clk_core``
+cycles after the cycle in which its last sample is on ``smp_data``, at each
+ratio (1, 2 and 4), when the port is free and ``lag_ready`` is high, whether or
+not samples follow (``make rev2_ports`` holds a stream at that sample and waits
+for the frame).
 
 Power
 -----
@@ -399,25 +407,28 @@ for release 1.0 in the row. What changes for the chip:
 - The ``clk_core`` tree measures 260.9 ps of insertion from ``clk_a`` and
   264.8 ps from ``clk_b`` at SS with 40.5 ps of skew at the registers (run 017).
   The neighbors' trees should be balanced to these figures.
-- A frame leaves one ``clk_core`` cycle later after the end of an integration,
-  since the bank's read-modify-write has one stage more. Every latency counted
-  in taken sample cycles, including the history-to-product latency of 3 to 6
-  cycles, is unchanged.
+- An integration's header is on ``lag_data`` 57 ``clk_core`` cycles after the
+  cycle in which its last sample is on ``smp_data``, one more than in revision
+  2, since the bank's read-modify-write has one stage more. Every latency
+  counted in taken sample cycles, including the history-to-product latency of
+  3 to 6 cycles, is unchanged.
 - Register values, ``ID`` (revision 2) and the driver's view are revision 2's.
 - Power on the workload is 102.0 mW at SS and 109.4 mW at TT, against 85.3 and
   91.6 mW for release 1.0. Leakage is 1.275 mW at SS and 0.953 mW at TT, against
   1.193 and 0.941 mW, with 7,613 LVT and 3,168 SLVT instances against 3,832 and
   2,644 (run 017). The macro figures rest on typical-only models.
 
-Commits at 833 ps: a ``COMMIT`` is taken at an integration's boundary when its
-acknowledge comes at least two ``clk_core`` cycles (1.7 ns) before it. After the
-boundary that takes a set, ``BUSY`` reads 0 53 to 65 ns later (run 021), so a one-dump
-integration (213 ns at 833 ps, 256 ns at 1000 ps) leaves about 145 ns (190 ns at
-1000 ps) between ``BUSY``'s fall and the last ``COMMIT`` acknowledge that is
-taken at its end. A driver that polls ``STATUS`` with 90 ns accesses needs up to
-180 ns for that, so at 833 ps a driver that changes the set at every integration
-must use integrations of two dumps or more, or write ``COMMIT`` within about
-145 ns of ``BUSY``'s fall; otherwise the new set is taken one boundary later.
+Commits at 833 ps: a ``COMMIT`` is taken at an integration's boundary (the
+``clk_core`` edge that takes its last sample) when its acknowledge rises before
+that edge. After the boundary that takes a set, ``BUSY`` reads 0 55 to 65 ns
+later (58 to 68 ns at 1000 ps), so a one-dump integration (213 ns at 833 ps, 256
+ns at 1000 ps) leaves about 150 ns (190 ns at 1000 ps) between ``BUSY``'s fall
+and the last ``COMMIT`` acknowledge that is taken at its end. A driver that
+polls ``STATUS`` with 90 ns accesses needs up to 180 ns for that, so at 833 ps
+a driver that changes the set at every integration must use integrations of
+two dumps or more, or write ``COMMIT`` within about 150 ns of ``BUSY``'s fall;
+otherwise the new set is taken one boundary later. :doc:`interface` (Commit
+timing for software) derives these figures.
 :doc:`interface` (Commit timing for software) gives the rule at both grades. The
 bench's ``commits`` run placed its commits by a lead in ``clk_core`` cycles and
 failed at 0.832 ns on this account (run 020); it now derives the lead from the

@@ -222,9 +222,13 @@ An integration is ``INT_LEN`` consecutive dumps starting at dump ``d0``. Its
 lag value is the 40-bit sum of ``S[d, k]`` over those dumps, which cannot
 overflow for ``INT_LEN`` up to 65535.
 
+The boundary of a dump is the ``clk_core`` edge that takes its last sample
+(``u = 256d + 255``), and an integration ends at the boundary of its last
+dump. The rules of `Commit`_ and `Clock source change`_ count from this edge.
+
 The fixed pipeline from the ports to the lag array and back to the
 accumulation banks does not appear in these equations, because every stage
-counts taken cycles. It only sets the latency, given in the plan.
+counts taken cycles. It only sets the latency, given in `Frames`_.
 
 Frames
 ------
@@ -232,6 +236,12 @@ Frames
 A finished integration leaves on ``lag_data`` as one frame of ``1 + 2*LAGS``
 words: a header, then the X lags 0 to ``LAGS-1``, then the Y lags 0 to
 ``LAGS-1``.
+
+The header is on ``lag_data`` 56 ``clk_core`` cycles after the cycle in which
+the integration's last sample is on ``smp_data``, when no earlier frame is
+waiting for the port and ``lag_ready`` is high (57 on the 1.2 GHz grade). This
+holds at every ratio and in both modes, and whether or not more samples
+follow. A busy port or ``lag_ready`` low only delays the frame.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -291,7 +301,12 @@ This is how the south engine resynchronizes after a core reset in mid-frame.
      - an open integration dropped by a source change or an abort
 
 A flag is carried by the first delivered frame whose integration starts after
-the event, and ``OVERRUN`` by the first frame after the gap.
+the event, and ``OVERRUN`` by the first frame after the gap. A set taken at an
+integration's end is loaded 18 ``clk_core`` cycles after its boundary, and
+``COMMIT`` is carried by the integration that starts at that boundary, the
+first one under the new set. An integration that overrun has discarded and
+that a source change or an abort then ends counts as dropped as well, so the
+next delivered frame carries ``DROPPED`` beside ``OVERRUN``.
 
 Sequence numbers count integrations from 0 after a core reset and wrap at
 65536. An integration gets the next number when it starts. A discarded or
@@ -416,12 +431,15 @@ stopped. ``COMMIT_ERROR`` is set by a refused commit and cleared by writing 1
 to bit 1. In revision 2 an accepted commit clears it as well (see `Commit`_).
 ``SOURCE``, ``SETTLING``, ``ACTIVE``, ``SEQUENCE``, ``FRAMES`` and ``OVERRUN``
 come from the status snapshot that the core sends every 256 ``clk_core``
-cycles. ``SOURCE`` is the clock source in use (0 ``clk_a``, 1 ``clk_b``),
-``SETTLING`` is 1 while the core waits out a settle window with ``ENABLE`` in
-force, and ``ACTIVE`` is ``ENABLE`` in force. ``SNAPSHOT`` is 1 once a snapshot
-has arrived since the register reset. Snapshot fields read 0 before that. A
+cycles. ``SOURCE`` is the clock source in use (0 ``clk_a``, 1 ``clk_b``).
+``SETTLING`` is 1 with ``ENABLE`` in force from a settle event until the first
+integration after it starts, so it stays 1 while the core waits for a dump
+boundary after the window has passed. ``ACTIVE`` is ``ENABLE`` in force.
+``SNAPSHOT`` is 1 once a snapshot has arrived since the register reset. Snapshot fields read 0 before that. A
 snapshot is at most 256 ``clk_core`` cycles plus four ``clk_cfg`` cycles old,
-and stops changing while ``clk_core`` is stopped.
+and stops changing while ``clk_core`` is stopped. A core reset sends no
+snapshot, so the fields keep the last one until the core sends the next, 256
+``clk_core`` cycles after its reset ends.
 
 Commit
 ------
@@ -445,9 +463,9 @@ The core sees the request after its two-stage synchronizer and takes the set
 - at once, if no integration is open (``ENABLE`` is 0 in force, or the core is
   settling or waiting for a dump boundary), or if the new set has ``ABORT``
   set;
-- otherwise when the open integration ends, at the end of its last dump.
+- otherwise when the open integration ends, at the boundary of its last dump.
 
-A set taken at the end of an integration is loaded 16 ``clk_core`` cycles
+A set taken at the end of an integration is loaded 18 ``clk_core`` cycles
 after the boundary, once the last samples of the ended integration have
 passed the histories. It then raises the acknowledge. The ``clk_cfg`` side lowers the request when
 it sees the acknowledge, and the core lowers the acknowledge when it sees the
@@ -457,6 +475,27 @@ acknowledge fall.
 A set with ``ABORT`` drops the open integration (flag ``DROPPED``), takes
 effect at once without waiting for samples, and starts a settle window. A set
 is taken whole. Register writes during a commit change only the staged set.
+
+Near a boundary, the ``COMMIT`` acknowledge's edge decides which integration an
+``ABORT`` cuts. The core sees the request two ``clk_core`` edges after the
+acknowledge rises, and from the second edge after the boundary it takes no set
+until 18 cycles after the boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ABORT`` acknowledge rises
+     - Outcome
+   * - more than one ``clk_core`` cycle before the boundary
+     - the ending integration is dropped
+   * - from one cycle before the boundary to one cycle after it
+     - the ending integration is delivered, and none starts at the boundary
+   * - later
+     - the integration that started at the boundary is dropped when the set
+       is taken, 18 cycles after the boundary at the earliest
+
+An acknowledge that rises within a setup time of one of these edges can fall
+on either side of it.
 
 Outcomes when requests meet:
 
@@ -484,17 +523,24 @@ Outcomes when requests meet:
    * - Two ``COMMIT`` writes in one integration, the second after ``BUSY`` fell
      - both taken, the second at the next boundary, each frame under one set
    * - ``COMMIT`` near an integration boundary
-     - taken at that boundary if the core sees the request before the last
-       dump of the integration ends, else at the next boundary
+     - taken at that boundary if its acknowledge rises no later than one
+       ``clk_core`` cycle after the boundary, else at the next boundary
    * - Staged register writes while ``BUSY``
      - accepted into the staged set, no effect on the pending commit
    * - ``COMMIT`` while ``clk_core`` is stopped
      - accepted if ``BUSY`` is 0, taken after the clock restarts
    * - Bank read port wanted by accumulation and readout in one cycle
      - accumulation first, readout waits; frame contents are unchanged
-   * - End of an integration while the previous frame is still being sent
-     - the ended integration waits in its buffer, the next integration is
-       discarded (``OVERRUN`` counts it, sequence gap, flag ``OVERRUN``)
+   * - End of an integration while the frame before it is still being sent
+     - the ended integration waits in its buffer. The next integration is
+       kept if the frame before has been read out of its buffer before the
+       16th ``clk_core`` edge after the boundary of the next integration's
+       first dump, and discarded otherwise. ``OVERRUN`` counts a discarded
+       integration at that decision, its sequence number shows as a gap, and the
+       next delivered frame carries ``OVERRUN``. The frame reader takes a
+       frame's last word out of the buffer one cycle before that word
+       transfers while ``lag_ready`` is high, and up to three words ahead of
+       it while ``lag_ready`` holds the port
 
 Commit timing for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,15 +550,19 @@ time. In ``clk_cfg`` terms, at each grade:
 
 - **Taken at a boundary.** The commit request rises at the ``clk_cfg`` edge that
   raises the ``COMMIT`` write's acknowledge, and the core sees it two
-  ``clk_core`` cycles later at most (0.9 to 1.9 ns in run 021). A ``COMMIT``
-  whose acknowledge rises two ``clk_core`` cycles or more before an integration's
-  boundary is taken at that boundary: 1.7 ns at 833 ps, 2 ns at 1000 ps, so one
-  ``clk_cfg`` cycle (10 ns) before the boundary is enough at both grades. A later
-  one is taken at the next boundary.
-- **BUSY after the take.** ``BUSY`` reads 0 from 16 ``clk_core`` cycles after the
-  boundary plus the acknowledge's round trip (two crossings into ``clk_cfg``, one
-  into the core): 53.1 to 65.1 ns after the boundary in run 021, over 41 ``clk_a``
-  periods from 0.80 to 1.0 ns. A ``COMMIT`` written before that is refused.
+  ``clk_core`` edges later. A ``COMMIT`` whose acknowledge rises before an
+  integration's boundary is taken at that boundary, and one that rises more than
+  one ``clk_core`` cycle after it is taken at the next boundary. An acknowledge
+  one ``clk_cfg`` cycle (10 ns) before the boundary is therefore enough in every
+  mode and at both grades.
+- **BUSY after the take.** The core loads the set and raises its acknowledge 18
+  ``clk_core`` cycles after the boundary. ``BUSY`` then falls at the fourth
+  ``clk_cfg`` edge after the first one that follows the acknowledge, which covers
+  two crossings into ``clk_cfg`` and one into the core. ``BUSY`` thus reads 0
+  from 58 to 68 ns after the boundary at 1000 ps, 55 to 65 ns at 833 ps and 75
+  to 85 ns in REALTIME, and a ``COMMIT`` written before that is refused. On
+  silicon each crossing can take one ``clk_cfg`` cycle more when an edge meets
+  its synchronizer's setup time.
 - **Back-to-back commits.** A set taken at a boundary runs at least one
   integration. For a second commit to be taken at the end of that integration,
   its acknowledge must come after ``BUSY`` falls and two ``clk_core`` cycles
@@ -525,7 +575,7 @@ time. In ``clk_cfg`` terms, at each grade:
        - 1.2 GHz grade (833 ps)
        - Release 1.0 and revision 2 (1000 ps)
      * - One dump (``INT_LEN`` 1)
-       - 213 ns long; about 145 ns from ``BUSY`` falling to the last
+       - 213 ns long; about 150 ns from ``BUSY`` falling to the last
          acknowledge that is still taken
        - 256 ns long; about 190 ns
      * - Two dumps (``INT_LEN`` 2)
@@ -540,7 +590,7 @@ time. In ``clk_cfg`` terms, at each grade:
   them, that is up to 180 ns, which a one-dump integration holds at 1000 ps but
   not at 833 ps. At 833 ps a driver that changes the set at every integration
   must use two dumps or more, or have its ``COMMIT`` acknowledged within about
-  145 ns of ``BUSY``'s fall. Otherwise the second set is taken one boundary
+  150 ns of ``BUSY``'s fall. Otherwise the second set is taken one boundary
   later, and the first runs two integrations.
 
 Settle window
@@ -567,16 +617,40 @@ Clock source change
 ``mode_sel`` is asynchronous. When the core sees it change (through a
 two-stage synchronizer on ``clk_core``), it starts a quiet interval of 16
 ``clk_core`` cycles in which it takes no samples, holds ``lag_valid`` at 0
-with the pending word kept, and drops the open integration. The clock mux
-takes ``mode_sel`` through its own synchronizer on each source and lets the
-old source go 24 of its cycles later, after the quiet interval has ended.
-``clk_core`` is then still for a few source cycles while the enables change
-hands. If ``mode_sel`` returns before the mux lets go, the source stays and
-the core resumes after a second quiet interval. After the new source starts, a second quiet
-interval of 16 cycles follows, then the core takes samples again and starts a
-settle window. No ``clk_core`` pulse is shorter than the shorter half period
-of the two sources. The neighbors must finish their own switch within the 16
-quiet cycles.
+with the pending word kept, and drops the open integration. Words already
+presented still leave: the last transfer on the lag port can come at the fifth
+``clk_core`` edge after ``mode_sel`` changes. The clock mux takes ``mode_sel``
+through its own synchronizer on each source and lets the old source go 24 of
+its cycles later, after the quiet interval has ended, so the old source's last
+``clk_core`` edge is its 26th rising edge after the change. ``clk_core`` is then
+still until the third rising edge of the new source after the end of the old
+source's last pulse, which is the new source's first ``clk_core`` edge. A second
+quiet interval of 16 cycles follows, and the core takes its first sample at the
+20th ``clk_core`` edge of the new source and starts a settle window. Edges are
+counted from the first one after the change, and each synchronizer can take
+one edge more when its input changes within a setup time. No ``clk_core``
+pulse is shorter than the shorter half period of the two sources. The
+neighbors must finish their own switch within the 16 quiet cycles.
+
+If ``mode_sel`` returns before the mux lets go, the source stays. The core
+still drops the open integration, so the next frame carries ``SOURCE`` and
+``DROPPED``. Its second quiet interval of 16 cycles starts once the first one
+has ended and its synchronized view of ``mode_sel`` agrees with the source in
+use. The core then takes samples again and starts a settle window.
+
+A change near a boundary cuts one integration, by when it comes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mode_sel`` changes
+     - Outcome
+   * - before the boundary
+     - the ending integration is dropped
+   * - in the ``clk_core`` cycle after the boundary
+     - the ending integration is delivered, and none starts at the boundary
+   * - later
+     - the integration that started at the boundary is dropped
 
 Both sources must run for a switch. If the old source has stopped, high or
 low, a core reset recovers: ``rst_core_n`` clears both mux enables
@@ -615,8 +689,10 @@ restarts, and every clock gate is forced on while it is asserted.
 
 No port accepts a transfer while the logic behind it is in reset. The core
 takes no sample, and ``lag_valid`` stays 0, until the core synchronizer has
-released. ``reg_ack`` stays 0 and requests are ignored until the ``clk_cfg``
-synchronizer has released. A request that is high when it releases is served
+released. The first sample is taken at the seventh rising edge of the selected
+source after ``rst_core_n`` rises, or at the eighth if ``rst_core_n`` rises
+within a setup time of an edge. ``reg_ack`` stays 0 and requests are ignored
+until the ``clk_cfg`` synchronizer has released. A request that is high when it releases is served
 as a new request. A sample or register access in the first cycle after the
 release is taken normally.
 
@@ -631,7 +707,7 @@ lowers its acknowledge when it sees the request fall. The minimum length of
 Revisions
 ---------
 
-Revision 2 is a metal-only change of revision 1; ports, timing, the pin plan
+Revision 2 changes two registers of revision 1; ports, timing, the pin plan
 and every register not named here are the same.
 
 .. list-table::
@@ -674,9 +750,10 @@ pin plan. It differs only in timing.
      - 500 ps
      - 416 ps without delays; with the layout's delays each pin's own steady
        ``clk_a`` phase, at least 408 ps
-   * - First word of a frame, from the end of the integration's last dump
-     - as given in `Frames`_
-     - one ``clk_core`` cycle later
+   * - Header of a frame, from the cycle of the integration's last sample
+       (see `Frames`_)
+     - 56 ``clk_core`` cycles
+     - 57 ``clk_core`` cycles
 
 REALTIME on ``clk_b``, SHIFT, the register port and every latency counted
 in taken sample cycles are the same in both.
@@ -700,4 +777,4 @@ Test mode
 selects shift. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The
 clock mux enable flip-flops, the reset synchronizers and the ``lag_valid``
 register are not on a chain. In functional modes ``mode_test`` and
-``scan_en`` are 0 and ``scan_out`` is not defined.
+``scan_en`` are 0, and ``scan_out`` is 0 while ``scan_en`` is 0.
