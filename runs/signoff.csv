@@ -33,20 +33,20 @@ corr_slice-rev2,timed_endpoints,63512
 corr_slice-rev2,wire_length_um,219198
 corr_slice_fast,bench_lags,64
 corr_slice_fast,bench_products_per_cycle,512
-corr_slice_fast,cell_area_um2,8888.77
+corr_slice_fast,cell_area_um2,8788.17
 corr_slice_fast,core_area_um2,16275.8
 corr_slice_fast,die_area_um2,16670.6
-corr_slice_fast,excepted_endpoints,756
-corr_slice_fast,exceptions,30
-corr_slice_fast,hold_slack_ns,0.016694
+corr_slice_fast,excepted_endpoints,764
+corr_slice_fast,exceptions,32
+corr_slice_fast,hold_slack_ns,0.017018
 corr_slice_fast,max_delays_ns,0.833
 corr_slice_fast,period_ns,0.833
-corr_slice_fast,power_mw,109.381
+corr_slice_fast,power_mw,109.52
 corr_slice_fast,products_per_lag_margin,0
-corr_slice_fast,setup_slack_ns,0.02837
-corr_slice_fast,synth_cells,51254
-corr_slice_fast,timed_endpoints,64298
-corr_slice_fast,wire_length_um,219038
+corr_slice_fast,setup_slack_ns,0.030523
+corr_slice_fast,synth_cells,49620
+corr_slice_fast,timed_endpoints,64697
+corr_slice_fast,wire_length_um,223691
 corr_slice_lp,bench_lags,64
 corr_slice_lp,bench_products_per_cycle,512
 corr_slice_lp,cell_area_um2,7973.25
