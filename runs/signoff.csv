@@ -49,17 +49,17 @@ corr_slice_fast,timed_endpoints,64697
 corr_slice_fast,wire_length_um,223691
 corr_slice_lp,bench_lags,64
 corr_slice_lp,bench_products_per_cycle,512
-corr_slice_lp,cell_area_um2,7973.25
+corr_slice_lp,cell_area_um2,7977.62
 corr_slice_lp,core_area_um2,16275.8
 corr_slice_lp,die_area_um2,16670.6
-corr_slice_lp,excepted_endpoints,760
-corr_slice_lp,exceptions,30
-corr_slice_lp,hold_slack_ns,0.014607
+corr_slice_lp,excepted_endpoints,764
+corr_slice_lp,exceptions,32
+corr_slice_lp,hold_slack_ns,0.01562
 corr_slice_lp,max_delays_ns,1
 corr_slice_lp,period_ns,1
-corr_slice_lp,power_mw,57.0986
+corr_slice_lp,power_mw,57.25
 corr_slice_lp,products_per_lag_margin,0
-corr_slice_lp,setup_slack_ns,0.045905
-corr_slice_lp,synth_cells,38921
-corr_slice_lp,timed_endpoints,63347
-corr_slice_lp,wire_length_um,208903
+corr_slice_lp,setup_slack_ns,0.013992
+corr_slice_lp,synth_cells,38879
+corr_slice_lp,timed_endpoints,63743
+corr_slice_lp,wire_length_um,195509
