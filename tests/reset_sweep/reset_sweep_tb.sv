@@ -6,9 +6,15 @@ module reset_sweep_tb;
   localparam real CORE_RESET_NS = 10.0;
   localparam int CFG_RESET_CYCLES = 8;
 
-  // Status snapshot period and the snapshot whose transfer is swept
+  // Status snapshot period and the snapshot whose transfer is swept. Release 1.0's toggle
+  // rises with the 11th snapshot after the core reset and falls with the 12th, and a core
+  // reset clears it, so the sweep covers both.
   localparam int SNAPSHOT_PERIOD = 256;
-  localparam int SNAPSHOT_SWEPT = 11;
+  localparam int SNAPSHOT_SWEPT[2] = '{11, 12};
+
+  // A held word must stay still this long before and after the clk_cfg edge that loads it:
+  // the 1 ns bound on its paths into clk_cfg and the insertion of both clock trees.
+  localparam real LOAD_GUARD_NS = 2.0;
 
   // Reads of STATUS before a handshake counts as stuck
   localparam int BUSY_POLLS = 20;
@@ -19,10 +25,13 @@ module reset_sweep_tb;
 
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_COMMIT_ERROR = 1;
+  localparam int STATUS_SOURCE = 2;
   localparam int STATUS_ACTIVE = 4;
   localparam int STATUS_SNAPSHOT = 5;
   localparam int FLAG_RESET = 48;
   localparam int FLAG_COMMIT = 49;
+  localparam int FLAG_ABORT = 51;
+  localparam int FLAG_DROPPED = 53;
 
   // PORT START VALUES
   // The design runs from its random start state until the first reset.
@@ -31,14 +40,11 @@ module reset_sweep_tb;
 
   `include "slice_ports.svh"
 
-  // CLOCK MUX OUTPUT AND SNAPSHOT TOGGLE
-  // The toggle only places the snapshot window. It flips when the core sends a snapshot.
+  // CLOCK MUX OUTPUT
 `ifdef NETLIST
   wire clk_core = dut.\u_clock_mux.u_combine.u_cell .Y;
-  wire snapshot_toggle = dut.\u_cfg_cross.snapshot_toggle$_SDFFE_PP0P_ .QN;
 `else
   wire clk_core = dut.u_clock_mux.clk_core;
-  wire snapshot_toggle = dut.u_cfg_cross.snapshot_toggle;
 `endif
 
   // HANDSHAKE PROBES
@@ -86,6 +92,33 @@ module reset_sweep_tb;
                                 dut.u_cfg_cross.enable};
 `endif
 
+  // SNAPSHOT AND HOLD REGISTER PROBES
+  // With SNAPSHOT_HANDSHAKE the core sends a snapshot by raising snapshot_request, which
+  // stays high until the acknowledge returns. Otherwise it flips snapshot_toggle. The status
+  // word is what the core copies into snapshot_held when it sends, in the held word's order.
+`ifdef NETLIST
+  `include "netlist_probes.svh"
+  wire [66:0] probe_status = {probe_status_source,
+                              probe_in_force[0] && (probe_settle_pending || probe_source_state != 2'd0),
+                              probe_in_force[0], probe_next_sequence, probe_frames_sent, probe_overrun_count};
+  wire [66:0] probe_snapshot = {probe_snapshot_source, probe_snapshot_settling, probe_snapshot_active,
+                                probe_snapshot_sequence, probe_snapshot_frames, probe_snapshot_overrun};
+`else
+`ifdef SNAPSHOT_HANDSHAKE
+  wire snapshot_line = dut.u_cfg_cross.snapshot_request;
+`else
+  wire snapshot_line = dut.u_cfg_cross.snapshot_toggle;
+`endif
+  wire [66:0] probe_status = {dut.u_cfg_cross.status_source, dut.u_cfg_cross.status_settling,
+                              dut.u_cfg_cross.status_active, dut.u_cfg_cross.status_sequence,
+                              dut.u_cfg_cross.status_frames, dut.u_cfg_cross.status_overrun};
+  wire [66:0] probe_held = dut.u_cfg_cross.snapshot_held;
+  wire [66:0] probe_snapshot = {dut.u_cfg_cross.snapshot_source, dut.u_cfg_cross.snapshot_settling,
+                                dut.u_cfg_cross.snapshot_active, dut.u_cfg_cross.snapshot_sequence,
+                                dut.u_cfg_cross.snapshot_frames, dut.u_cfg_cross.snapshot_overrun};
+  wire [46:0] probe_hold = dut.u_cfg_cross.hold_set;
+`endif
+
   // CONFIGURATION SETS
   typedef struct {
     bit [1:0] control;
@@ -103,9 +136,17 @@ module reset_sweep_tb;
                                  delay_wide_y: 7};
   localparam set_t NEXT_SET = '{control: 1, ratio: 2, int_len: 1, delay_narrow: 2, delay_wide_x: 4,
                                 delay_wide_y: 6};
+  // Sets of the waiting cases: the set whose integration is open, the commit that waits for
+  // its end, and the set staged for the COMMIT write at the register reset
+  localparam set_t OPEN_SET = '{control: 1, ratio: 0, int_len: 16, delay_narrow: 0, delay_wide_x: 0,
+                                delay_wide_y: 0};
+  localparam set_t WAITING_SET = '{control: 1, ratio: 0, int_len: 16, delay_narrow: 5, delay_wide_x: 0,
+                                   delay_wide_y: 0};
+  localparam set_t ABORT_SET = '{control: 3, ratio: 0, int_len: 16, delay_narrow: 77, delay_wide_x: 0,
+                                 delay_wide_y: 0};
 
   typedef enum {RESET_NONE, RESET_CORE, RESET_CFG, RESET_BOTH} reset_kind_t;
-  typedef enum {TRANSFER_COMMIT, TRANSFER_SNAPSHOT} transfer_t;
+  typedef enum {TRANSFER_COMMIT, TRANSFER_SNAPSHOT, TRANSFER_WAITING} transfer_t;
 
   function automatic string kind_name(reset_kind_t kind);
     case (kind)
@@ -133,17 +174,36 @@ module reset_sweep_tb;
   string case_first_errors[$];
   string last_message = "";
   int printed = 0;
+  int print_limit = 40;  // error lines printed, +print_limit to change
   int commit_outcomes[reset_kind_t][2];  // swept commit dropped or in force, by reset
+  int check_cases[string];  // failed cases by check, a check being a message up to its first figure
+  bit case_checks[string];
+
+  function automatic string check_name(string message);
+    for (int index = 0; index < message.len(); index++)
+      if (message[index] >= "0" && message[index] <= "9")
+        return message.substr(0, index - 1);
+    return message;
+  endfunction
 
   // A per-edge check that keeps failing in one case prints once.
   function automatic void fail(string message);
+    string check;
     errors++;
     if (case_errors == 0)
       case_first_errors.push_back($sformatf("%s: %s", case_label, message));
     case_errors++;
+    check = check_name(message);
+    if (!case_checks.exists(check)) begin
+      case_checks[check] = 1;
+      if (check_cases.exists(check))
+        check_cases[check]++;
+      else
+        check_cases[check] = 1;
+    end
     if (errors == 1)
       first_error = $sformatf("%s: %s", case_label, message);
-    if (printed < 40 && message != last_message) begin
+    if (printed < print_limit && message != last_message) begin
       $display("[%0t] error: %s: %s", $time, case_label, message);
       printed++;
     end
@@ -162,6 +222,10 @@ module reset_sweep_tb;
   bit scan_loading = 0;  // the bench drives clk_scan itself
 
   initial begin
+    real half;
+    half = 0.5;
+    void'($value$plusargs("clk_a_half_ns=%f", half));
+    core_period = 2.0 * half;
     if ($test$plusargs("source_b")) begin
       source_b = 1;
       core_period = 1.953;
@@ -199,15 +263,9 @@ module reset_sweep_tb;
   always @(posedge clk_cfg)
     cfg_count++;
 
-  int toggle_edge = -1;  // core_edges at the last snapshot sent
-  realtime toggle_time = 0;
+  int send_edge = -1;  // core_edges at the last snapshot sent
+  realtime send_time = 0;
   realtime cfg_release_time = 0;
-
-  always @(snapshot_toggle) begin
-    toggle_time = $realtime;
-    if (rst_core_n)
-      toggle_edge = core_edges;
-  end
 
   always @(posedge rst_cfg_n)
     cfg_release_time = $realtime;
@@ -224,9 +282,14 @@ module reset_sweep_tb;
   int cfg_edges_in_reset = 0;
   int cfg_edges_released = 100;
 
+  // A core reset that falls at the instant of the edge clears lag_valid a few zero-delay
+  // steps later, so the port is judged 1 ps after the edge.
   always @(negedge clk_a)
-    if (checking && !rst_core_n && lag_valid !== 1'b0)
-      fail($sformatf("lag_valid is %b while rst_core_n is low", lag_valid));
+    if (checking && !rst_core_n) begin
+      #0.001;
+      if (checking && !rst_core_n && lag_valid !== 1'b0)
+        fail($sformatf("lag_valid is %b while rst_core_n is low", lag_valid));
+    end
 
   always @(negedge clk_core)
     if (checking && rst_core_n && core_edges <= 2 && lag_valid !== 1'b0)
@@ -270,13 +333,14 @@ module reset_sweep_tb;
     if (checking && rst_core_n && lag_valid === 1'b1 && lag_ready && lag_data[63] === 1'b1)
       headers.push_back(lag_data);
 
-  // COMMIT HANDSHAKE MODEL
+  // COMMIT HANDSHAKE AND SNAPSHOT MODEL
   // From each power-on reset on, a model of the commit handshake follows the rules of the
   // interface specification (Register port, Commit, Resets) at every edge of clk_cfg and
-  // clk_core and is compared with the request, acknowledge, COMMIT_ERROR, set in force and
-  // snapshot registers. A synchronizer stage holds a mask of the values it may have (bit 0
-  // for 0, bit 1 for 1), because an edge of the other clock at the same instant may or may
-  // not be seen.
+  // clk_core and is compared with the request, acknowledge, COMMIT_ERROR, hold register, set in
+  // force and snapshot registers. A synchronizer stage holds a mask of the values it may have
+  // (bit 0 for 0, bit 1 for 1), because an edge of the other clock at the same instant may or
+  // may not be seen. Every word that clk_cfg loads must be one that the core sent, field by
+  // field, and the held word must stay still around the load.
   localparam bit [1:0] MAY_0 = 2'b01;
   localparam bit [1:0] MAY_1 = 2'b10;
   localparam bit [1:0] MAY_EITHER = 2'b11;
@@ -287,6 +351,15 @@ module reset_sweep_tb;
 
   function automatic bit [45:0] in_force_bits(set_t set);
     return {set.delay_wide_y, set.delay_wide_x, set.delay_narrow, set.int_len, set.ratio, set.control[0]};
+  endfunction
+
+  function automatic bit [46:0] hold_bits(set_t set);
+    return {set.delay_wide_y, set.delay_wide_x, set.delay_narrow, set.int_len, set.ratio, set.control};
+  endfunction
+
+  function automatic string word_text(bit [66:0] word);
+    return $sformatf("SOURCE %b SETTLING %b ACTIVE %b SEQUENCE %0d FRAMES %0d OVERRUN %0d", word[66], word[65],
+                     word[64], word[63:48], word[47:16], word[15:0]);
   endfunction
 
   bit model_on = 0;
@@ -314,14 +387,22 @@ module reset_sweep_tb;
   bit core_known;
   bit [45:0] in_force;
   bit integration_possible;
-  bit held_active;  // ACTIVE in the core's held snapshot
-  bit held_active_before;
-  realtime held_change_time = -1;
-  bit last_snapshot_valid;
-  bit last_snapshot_active;
+  int takes;  // sets taken, and of them sets with ABORT, since the bench last cleared them
+  int abort_takes;
+  int commit_accepts;  // COMMIT writes performed since the bench last cleared them
+  int commit_refusals;
   realtime core_edge_time = -1;
   logic ack_before_edge;
-  logic toggle_before_edge;
+
+  // Snapshot transfer
+  bit [66:0] sent_words[$];  // the word held at the last load, then every word sent since
+  bit [66:0] held_word;
+  realtime held_change_time = -1;
+  realtime load_time = -1;
+  bit loaded_valid;
+  bit [66:0] loaded_word;
+  logic line_before_edge;
+  bit [66:0] status_before_edge;
 
   task automatic start_model();
     model_on = 1;
@@ -340,11 +421,21 @@ module reset_sweep_tb;
     core_known = 0;
     in_force = in_force_bits(RESET_SET);
     integration_possible = 0;
-    held_active = 0;
+    takes = 0;
+    abort_takes = 0;
+    sent_words.delete();
+    held_word = probe_held;
     held_change_time = -1;
-    last_snapshot_valid = 0;
-    last_snapshot_active = 0;
+    load_time = -1;
+    loaded_valid = 0;
+    loaded_word = 0;
   endtask
+
+  // From here on a load may take the newest word sent and those sent later.
+  function automatic void snapshot_check_point();
+    if (sent_words.size() > 1)
+      sent_words = sent_words[$:$];
+  endfunction
 
   task automatic set_model_request(bit value, realtime when);
     if (value != model_request) begin
@@ -362,6 +453,7 @@ module reset_sweep_tb;
       cfg_release_2 = 0;
       cfg_reset_time = $realtime;
       set_model_request(0, $realtime);
+      snapshot_check_point();
       #0.001;
       if (model_on && probe_request !== 1'b0)
         fail($sformatf("the commit request reads %b after rst_cfg_n fell (%s)", probe_request,
@@ -372,7 +464,8 @@ module reset_sweep_tb;
   always @(posedge clk_core) begin
     core_edge_time = $realtime;
     ack_before_edge = probe_ack;
-    toggle_before_edge = snapshot_toggle;
+    line_before_edge = snapshot_line;
+    status_before_edge = probe_status;
   end
 
   // clk_cfg edge
@@ -392,6 +485,8 @@ module reset_sweep_tb;
     bit next_error;
     bit [15:0] address;
     bit [31:0] data;
+    bit [31:0] read_expected;
+    bit found;
     edge_time = $realtime;
     if (model_on) begin
       in_reset = !cfg_release_2;
@@ -470,10 +565,38 @@ module reset_sweep_tb;
                          model_commit_error));
       end
 
+      // Snapshot fields as read at this edge
+      if (performed && !reg_we) begin
+        read_expected = reg_rdata;
+        case (address)
+          ADDR_STATUS: read_expected[5:2] = {loaded_valid, loaded_word[64], loaded_word[65], loaded_word[66]};
+          ADDR_SEQUENCE: read_expected = loaded_word[63:48];
+          ADDR_FRAMES: read_expected = loaded_word[47:16];
+          ADDR_OVERRUN: read_expected = loaded_word[15:0];
+          default: ;
+        endcase
+        if (reg_rdata !== read_expected)
+          fail($sformatf("read of a snapshot field differs from the loaded word: address %h gives %h, expected %h",
+                         address, reg_rdata, read_expected));
+        // The source never changes in the sweep.
+        if (address == ADDR_STATUS && reg_rdata[STATUS_SNAPSHOT] === 1'b1 && reg_rdata[STATUS_SOURCE] !== source_b)
+          fail($sformatf("STATUS reads SOURCE %b with clk_core on %s, STATUS %h", reg_rdata[STATUS_SOURCE],
+                         source_b ? "clk_b" : "clk_a", reg_rdata));
+      end
+
+      if (commit && accepted)
+        commit_accepts++;
+      else if (commit)
+        commit_refusals++;
+
+      // Hold register
       if (accepted) begin
         hold = staged;
         hold_known = 1;
       end
+      if (hold_known && probe_hold !== hold_bits(hold))
+        fail($sformatf("hold register %s: %h, expected %h", accepted ? "not written by the commit accepted at this edge"
+                       : "changed with no commit accepted", probe_hold, hold_bits(hold)));
       set_model_request(probe_request === 1'b1, edge_time);
       model_commit_error = probe_commit_error === 1'b1;
 
@@ -492,17 +615,31 @@ module reset_sweep_tb;
         endcase
 
       // Snapshot registers
-      if (in_reset && (probe_snapshot_valid !== 1'b0 || probe_snapshot_active !== 1'b0))
-        fail($sformatf("snapshot SNAPSHOT %b and ACTIVE %b at a clk_cfg edge in the register reset",
-                       probe_snapshot_valid, probe_snapshot_active));
-      // A load takes what the core holds, which is at most four clk_cfg cycles old.
-      if (!in_reset && probe_snapshot_valid === 1'b1
-          && (!last_snapshot_valid || probe_snapshot_active !== last_snapshot_active)
-          && probe_snapshot_active !== held_active
-          && !(edge_time - held_change_time <= 50.0 && probe_snapshot_active === held_active_before))
-        fail($sformatf("snapshot loads ACTIVE %b, but the core held %b", probe_snapshot_active, held_active));
-      last_snapshot_valid = probe_snapshot_valid === 1'b1;
-      last_snapshot_active = probe_snapshot_active === 1'b1;
+      // A load that repeats the word before it cannot be seen and changes nothing.
+      if (in_reset) begin
+        if (probe_snapshot_valid !== 1'b0 || probe_snapshot !== 67'd0)
+          fail($sformatf("snapshot registers not cleared at a clk_cfg edge in the register reset: SNAPSHOT %b %s",
+                         probe_snapshot_valid, word_text(probe_snapshot)));
+        loaded_valid = 0;
+        loaded_word = 0;
+      end else if (probe_snapshot_valid !== loaded_valid || probe_snapshot !== loaded_word) begin
+        found = 0;
+        foreach (sent_words[index])
+          if (probe_snapshot === sent_words[index])
+            found = 1;
+        if (probe_snapshot_valid !== 1'b1)
+          fail($sformatf("SNAPSHOT reads %b outside the register reset", probe_snapshot_valid));
+        else if (!found)
+          fail($sformatf("clk_cfg loads a word that the core did not send: %s%s", word_text(probe_snapshot),
+                         sent_words.size() == 0 ? "" : $sformatf("; it sent %s last", word_text(sent_words[$]))));
+        if (edge_time - held_change_time < LOAD_GUARD_NS)
+          fail($sformatf("the held word changed before the clk_cfg edge that loads it, by %0.3f ns",
+                         edge_time - held_change_time));
+        load_time = edge_time;
+        snapshot_check_point();
+        loaded_valid = probe_snapshot_valid === 1'b1;
+        loaded_word = probe_snapshot;
+      end
     end
   end
 
@@ -514,6 +651,7 @@ module reset_sweep_tb;
     bit [1:0] request_sample;
     bit ack_now;
     bit took;
+    bit sent;
     bit [45:0] expected;
     edge_time = $realtime;
     if (model_on)
@@ -530,11 +668,27 @@ module reset_sweep_tb;
       if ($isunknown(probe_ack))
         fail("the commit acknowledge is unknown");
 
-      // Snapshot held in the core, cleared by the core reset
-      if (rst_core_n && (reset_edge || snapshot_toggle !== toggle_before_edge)
-          && held_active != (!reset_edge && in_force[0])) begin
-        held_active_before = held_active;
-        held_active = !reset_edge && in_force[0];
+      // Snapshot sent at this edge
+`ifdef SNAPSHOT_HANDSHAKE
+      sent = line_before_edge === 1'b0 && snapshot_line === 1'b1;
+`else
+      sent = snapshot_line !== line_before_edge;
+`endif
+      if (rst_core_n && !reset_edge && sent) begin
+        sent_words.push_back(status_before_edge);
+        send_time = edge_time;
+        send_edge = core_edges;
+        if (probe_held !== status_before_edge)
+          fail($sformatf("the core holds another word than it sends: %s, sent %s", word_text(probe_held),
+                         word_text(status_before_edge)));
+      end
+
+      // Held word
+      if (probe_held !== held_word) begin
+        if (edge_time - load_time < LOAD_GUARD_NS)
+          fail($sformatf("the held word changed after the clk_cfg edge that loaded it, by %0.3f ns",
+                         edge_time - load_time));
+        held_word = probe_held;
         held_change_time = edge_time;
       end
 
@@ -566,11 +720,16 @@ module reset_sweep_tb;
           fail("the commit acknowledge fell while the core still saw the request");
         expected = took && hold_known ? in_force_bits(hold) : took ? probe_in_force : in_force;
         if (probe_in_force !== expected)
-          fail($sformatf("set in force %h, expected %h%s", probe_in_force, expected,
-                         took ? " from the commit taken at this edge" : " unchanged"));
+          fail($sformatf("set in force %s: %h, expected %h", took ? "not the held set after the take at this edge"
+                         : "changed with no take", probe_in_force, expected));
         in_force = probe_in_force;
         if (in_force[0])
           integration_possible = 1;
+        if (took) begin
+          takes++;
+          if (hold_known && hold.control[1])
+            abort_takes++;
+        end
       end
     end
   end
@@ -685,9 +844,9 @@ module reset_sweep_tb;
   endtask
 
   // SWEPT RESET
-  // The reset starts 0.3 of a period after rising edge `index` of the chosen clock,
-  // counted from the start of the window.
-  task automatic inject_reset(reset_kind_t kind, bit on_cfg, int index);
+  // The reset starts 0.3 of a period after rising edge `index` of the chosen clock, or the
+  // given fraction of a period on clk_core, counted from the start of the window.
+  task automatic inject_reset(reset_kind_t kind, bit on_cfg, int index, real fraction);
     if (kind == RESET_NONE)
       return;
     swept_reset = 1;
@@ -696,10 +855,21 @@ module reset_sweep_tb;
       #(0.3 * 10.0);
     end else begin
       repeat (index) @(posedge clk_core);
-      #(0.3 * core_period);
+      #(fraction * core_period);
+      // A reset at the instant of a rising clk_cfg edge may or may not be seen by it, so it
+      // moves 4 ps later.
+      if (has_cfg(kind) && clk_cfg_edge_near())
+        #0.004;
     end
     apply_reset(kind);
   endtask
+
+  function automatic bit clk_cfg_edge_near();
+    real since;
+    since = $realtime - phase_cfg - 5.0;
+    since = since - 10.0 * $floor(since / 10.0);
+    return since < 0.002 || since > 9.998;
+  endfunction
 
   // Host side of the commit transfer. A swept reset may hold BUSY longer, so a stuck
   // handshake is judged after the reset instead.
@@ -780,34 +950,12 @@ module reset_sweep_tb;
   int window_core[transfer_t];
   int window_cfg[transfer_t];
 
-  task automatic run_case(int number, transfer_t transfer, reset_kind_t kind, bit on_cfg, int index);
-    bit [31:0] status;
-    bit [31:0] data;
-    bit [31:0] frames_before;
-    bit [31:0] sequence_after;
-    bit [31:0] frames_after;
-    bit [31:0] overrun_after;
-    int reads;
-    bit active;
-    bit [63:0] header;
-    bit first;
-    bit found;
-    longint start_core;
-    longint start_cfg;
-    longint limit;
-    longint mark;
-
-    if (kind == RESET_NONE)
-      case_label = "reference commit";
-    else
-      case_label = $sformatf("case %0d (%s, %s from %s edge %0d)", number,
-                             transfer == TRANSFER_COMMIT ? "commit" : "snapshot", kind_name(kind),
-                             on_cfg ? "clk_cfg" : "clk_core", index);
+  // Start state, then the power-on reset. Nothing is judged from the new start state until
+  // that reset.
+  task automatic start_case(int number);
     case_errors = 0;
+    case_checks.delete();
     last_message = "";
-
-    // Start state
-    // Nothing is judged from the new start state until its power-on reset.
     @(negedge clk_cfg);
     #0.1;
     checking = 0;
@@ -826,17 +974,47 @@ module reset_sweep_tb;
     cases_started++;
     repeat (2) @(negedge clk_cfg);
     power_on();
+  endtask
+
+  task automatic run_case(int number, transfer_t transfer, reset_kind_t kind, bit on_cfg, int index,
+                          int snapshot = SNAPSHOT_SWEPT[0], real fraction = 0.3);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] frames_before;
+    bit [31:0] sequence_after;
+    bit [31:0] frames_after;
+    bit [31:0] overrun_after;
+    int reads;
+    bit active;
+    bit [63:0] header;
+    bit first;
+    bit found;
+    longint start_core;
+    longint start_cfg;
+    longint limit;
+    longint mark;
+
+    if (kind == RESET_NONE)
+      case_label = "reference commit";
+    else if (transfer == TRANSFER_COMMIT)
+      case_label = $sformatf("case %0d (commit, %s from %s edge %0d)", number, kind_name(kind),
+                             on_cfg ? "clk_cfg" : "clk_core", index);
+    else
+      case_label = $sformatf("case %0d (snapshot %0d, %s from %s edge %0d%s)", number, snapshot, kind_name(kind),
+                             on_cfg ? "clk_cfg" : "clk_core", index,
+                             on_cfg ? "" : $sformatf(" + %0.1f", fraction));
+    start_case(number);
 
     if (transfer == TRANSFER_COMMIT) begin
       write_set(SWEPT_SET);
     end else begin
       commit_set(SWEPT_SET, "set under test");
-      while (core_edges < SNAPSHOT_PERIOD * (SNAPSHOT_SWEPT - 1) + snapshot_phase - 150)
+      while (core_edges < SNAPSHOT_PERIOD * (snapshot - 1) + snapshot_phase - 150)
         @(posedge clk_core);
       reg_read(ADDR_FRAMES, frames_before);
       if (frames_before == 0)
         fail("no frame was sent before the snapshot window");
-      while (core_edges < SNAPSHOT_PERIOD * (SNAPSHOT_SWEPT - 1) + snapshot_phase - 16)
+      while (core_edges < SNAPSHOT_PERIOD * (snapshot - 1) + snapshot_phase - 16)
         @(posedge clk_core);
     end
 
@@ -851,7 +1029,7 @@ module reset_sweep_tb;
     fork
       if (transfer == TRANSFER_COMMIT)
         commit_host();
-      inject_reset(kind, on_cfg, index);
+      inject_reset(kind, on_cfg, index, fraction);
     join
     if (kind == RESET_NONE && transfer == TRANSFER_COMMIT) begin
       window_core[transfer] = core_count - start_core;
@@ -879,7 +1057,7 @@ module reset_sweep_tb;
     // before the release to the end of the read.
     if (has_cfg(kind)) begin
       reg_read(ADDR_STATUS, data);
-      if (toggle_time < cfg_release_time - 30.0 && data[STATUS_SNAPSHOT] !== 1'b0)
+      if (send_time < cfg_release_time - 30.0 && data[STATUS_SNAPSHOT] !== 1'b0)
         fail($sformatf("SNAPSHOT reads 1 after the register reset with no snapshot since, STATUS %h", data));
       reg_read(ADDR_SEQUENCE, sequence_after);
       reg_read(ADDR_FRAMES, frames_after);
@@ -953,6 +1131,94 @@ module reset_sweep_tb;
       failed_cases++;
   endtask
 
+  // COMMIT WRITE AT A REGISTER RESET
+  // The integration of OPEN_SET is open and, if `waiting`, commit B of WAITING_SET waits for
+  // its end with BUSY at 1. ABORT_SET is staged and COMMIT written, and rst_cfg_n falls
+  // `offset` ns from the clk_cfg edge at which that write's acknowledge would rise. Without B
+  // the write is one that BUSY lets in. Only B or an accepted write may be taken, so the open
+  // integration ends in frame 0 unless an accepted ABORT_SET drops it.
+  localparam int OPEN_WAIT_EDGES = 600;  // settle window and the first dump boundary
+  localparam real ACK_AFTER_REQUEST_NS = 25.0;  // falling edge with reg_req to the third rising edge
+  int waiting_outcomes[2][3];  // by B waiting, the write: not performed before the reset, refused, accepted
+  int abort_taken_cases = 0;
+
+  task automatic run_waiting_case(int number, bit waiting, real offset);
+    bit [31:0] status;
+    bit [63:0] header;
+    longint limit;
+    int accepts_before;
+    int refusals_before;
+
+    case_label = $sformatf("case %0d (COMMIT %s, rst_cfg_n at %0.2f ns from its acknowledge edge)", number,
+                           waiting ? "while B waits" : "with BUSY 0", offset);
+    start_case(number);
+
+    // Open integration and waiting commit
+    commit_set(OPEN_SET, "open set");
+    repeat (OPEN_WAIT_EDGES) @(posedge clk_core);
+    headers.delete();
+    takes = 0;
+    abort_takes = 0;
+    if (waiting) begin
+      reg_write(ADDR_DELAY_NARROW, WAITING_SET.delay_narrow);
+      reg_write(ADDR_COMMIT, 1);
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1 || takes != 0)
+        fail($sformatf("commit B does not wait for the end of the integration, STATUS %h", status));
+    end
+    reg_write(ADDR_CONTROL, ABORT_SET.control);
+    reg_write(ADDR_DELAY_NARROW, ABORT_SET.delay_narrow);
+
+    // COMMIT write and register reset
+    commit_write_in_reset = 0;
+    commit_accepts = 0;
+    commit_refusals = 0;
+    fork
+      reg_write(ADDR_COMMIT, 1);
+      begin
+        @(posedge reg_req);
+        #(ACK_AFTER_REQUEST_NS + offset);
+        accepts_before = commit_accepts;
+        refusals_before = commit_refusals;
+        swept_reset = 1;
+        apply_reset(RESET_CFG);
+      end
+    join
+    repeat (3) @(negedge clk_cfg);
+    waiting_outcomes[waiting][accepts_before > 0 ? 2 : refusals_before > 0 ? 1 : 0]++;
+
+    // A write still pending at the release is served as a new one, which may wait for the boundary.
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_COMMIT_ERROR] !== 1'b0)
+      fail($sformatf("COMMIT_ERROR reads 1 after the register reset, STATUS %h", status));
+    if (!commit_write_in_reset && status[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("BUSY reads 1 after the register reset, STATUS %h", status));
+
+    // Frame that ends the open integration
+    limit = core_count + OPEN_SET.int_len * 256 + FRAME_TIMEOUT_EDGES;
+    while (headers.size() == 0 && core_count < limit)
+      @(posedge clk_core);
+    if (headers.size() == 0) begin
+      fail("no frame after the register reset");
+    end else begin
+      header = headers.pop_front();
+      if (abort_takes > 0) begin
+        abort_taken_cases++;
+        if (header[47:32] != 1 || !header[FLAG_COMMIT] || !header[FLAG_ABORT] || !header[FLAG_DROPPED])
+          fail($sformatf("first frame after the accepted abort has header %h, expected sequence 1 with COMMIT, ABORT and DROPPED",
+                         header));
+      end else if (header[47:32] != 0 || header[FLAG_ABORT] || header[FLAG_DROPPED]) begin
+        fail($sformatf("the open integration ends in a frame with header %h, expected sequence 0 without ABORT or DROPPED",
+                       header));
+      end
+    end
+    if (takes == 0 && probe_in_force !== in_force_bits(OPEN_SET))
+      fail($sformatf("set in force %h with no set taken, expected the open set's %h", probe_in_force,
+                     in_force_bits(OPEN_SET)));
+    if (case_errors > 0)
+      failed_cases++;
+  endtask
+
   // WATCHDOG
   initial begin
     #50ms;
@@ -966,6 +1232,16 @@ module reset_sweep_tb;
   int cases_by_transfer[transfer_t];
   string transfer_only = "";
   string kind_only = "";
+  // Steps of a clk_core period at which a reset starts in the snapshot sweep, and the step
+  // of the waiting cases' reset offsets. The netlist takes coarser steps to stay within its
+  // time-out.
+`ifdef NETLIST
+  int snapshot_fractions = 1;
+  int waiting_step_ps = 1000;
+`else
+  int snapshot_fractions = 5;
+  int waiting_step_ps = 100;
+`endif
 
   task automatic sweep(transfer_t transfer, reset_kind_t kind);
     int core_steps;
@@ -981,16 +1257,46 @@ module reset_sweep_tb;
       core_steps = 20 + $rtoi($ceil(5 * 10.0 / core_period));
       cfg_steps = 6;
     end
-    for (int index = 1; index <= core_steps; index++) begin
-      run_case(cases, transfer, kind, 0, index);
-      cases++;
-      cases_by_transfer[transfer]++;
+    if (transfer == TRANSFER_COMMIT) begin
+      for (int index = 1; index <= core_steps; index++) begin
+        run_case(cases, transfer, kind, 0, index);
+        cases++;
+        cases_by_transfer[transfer]++;
+      end
+      for (int index = 1; index <= cfg_steps; index++) begin
+        run_case(cases, transfer, kind, 1, index);
+        cases++;
+        cases_by_transfer[transfer]++;
+      end
+      return;
     end
-    for (int index = 1; index <= cfg_steps; index++) begin
-      run_case(cases, transfer, kind, 1, index);
-      cases++;
-      cases_by_transfer[transfer]++;
+    foreach (SNAPSHOT_SWEPT[swept]) begin
+      for (int index = 1; index <= core_steps; index++)
+        for (int step = 0; step < snapshot_fractions; step++) begin
+          run_case(cases, transfer, kind, 0, index, SNAPSHOT_SWEPT[swept],
+                   snapshot_fractions == 1 ? 0.3 : (step + 0.5) / snapshot_fractions);
+          cases++;
+          cases_by_transfer[transfer]++;
+        end
+      for (int index = 1; index <= cfg_steps; index++) begin
+        run_case(cases, transfer, kind, 1, index, SNAPSHOT_SWEPT[swept]);
+        cases++;
+        cases_by_transfer[transfer]++;
+      end
     end
+  endtask
+
+  // Offsets run from 21 ns before the write's acknowledge edge, ahead of the first edge that
+  // sees reg_req, to 11 ns after it, half a step off every clk_cfg edge.
+  task automatic sweep_waiting();
+    int steps;
+    steps = 32000 / waiting_step_ps;
+    for (int waiting = 1; waiting >= 0; waiting--)
+      for (int step = 0; step < steps; step++) begin
+        run_waiting_case(cases, waiting, -21.0 + 0.001 * waiting_step_ps * (step + 0.5));
+        cases++;
+        cases_by_transfer[TRANSFER_WAITING]++;
+      end
   endtask
 
   function automatic void finish_run();
@@ -1001,11 +1307,21 @@ module reset_sweep_tb;
     foreach (commit_outcomes[kind])
       note($sformatf("swept commit after %s: in force in %0d cases, dropped in %0d", kind_name(kind),
                      commit_outcomes[kind][1], commit_outcomes[kind][0]));
+    if (cases_by_transfer[TRANSFER_WAITING] > 0) begin
+      note($sformatf("COMMIT while B waits: refused before the reset in %0d cases, not performed before it in %0d",
+                     waiting_outcomes[1][1], waiting_outcomes[1][0]));
+      note($sformatf("COMMIT with BUSY 0: accepted before the reset in %0d cases, not performed before it in %0d",
+                     waiting_outcomes[0][2], waiting_outcomes[0][0]));
+      note($sformatf("accepted abort taken in %0d cases", abort_taken_cases));
+    end
+    foreach (check_cases[check])
+      note($sformatf("failed in %0d cases: %s...", check_cases[check], check));
     foreach (case_first_errors[index])
       if (index < 30)
         note($sformatf("failed %s", case_first_errors[index]));
-    $display("RESET_SWEEP cases %0d (commit %0d, snapshot %0d) and the reference, failed %0d", cases,
-             cases_by_transfer[TRANSFER_COMMIT], cases_by_transfer[TRANSFER_SNAPSHOT], failed_cases);
+    $display("RESET_SWEEP cases %0d (commit %0d, snapshot %0d, waiting commit %0d) and the reference, failed %0d",
+             cases, cases_by_transfer[TRANSFER_COMMIT], cases_by_transfer[TRANSFER_SNAPSHOT],
+             cases_by_transfer[TRANSFER_WAITING], failed_cases);
     if (errors == 0)
       $display("RESET_SWEEP PASS");
     else
@@ -1019,10 +1335,17 @@ module reset_sweep_tb;
     void'($value$plusargs("reset=%s", kind_only));
     void'($value$plusargs("draw_seed=%d", draw_seed));
     void'($value$plusargs("draw_every=%d", draw_every));
+    void'($value$plusargs("snapshot_fractions=%d", snapshot_fractions));
+    void'($value$plusargs("waiting_step_ps=%d", waiting_step_ps));
+    void'($value$plusargs("print_limit=%d", print_limit));
     if (draw_every < 1)
       fail($sformatf("draw_every is %0d; it counts cases from 1", draw_every));
+    if (snapshot_fractions < 1 || waiting_step_ps < 10)
+      fail($sformatf("snapshot_fractions %0d and waiting_step_ps %0d leave no cases", snapshot_fractions,
+                     waiting_step_ps));
     cases_by_transfer[TRANSFER_COMMIT] = 0;
     cases_by_transfer[TRANSFER_SNAPSHOT] = 0;
+    cases_by_transfer[TRANSFER_WAITING] = 0;
     #1;
     note($sformatf("clk_core from %s, clk_b phase %0.3f ns, clk_cfg phase %0.3f ns", source_b ? "clk_b" : "clk_a",
                    phase_b, phase_cfg));
@@ -1035,17 +1358,21 @@ module reset_sweep_tb;
     // The reference commit measures the window that the commit sweep covers.
     run_case(-1, TRANSFER_COMMIT, RESET_NONE, 0, 0);
     read_revision();
-    snapshot_phase = toggle_edge % SNAPSHOT_PERIOD;
+    snapshot_phase = send_edge % SNAPSHOT_PERIOD;
     note($sformatf("commit window %0d clk_core and %0d clk_cfg rising edges", window_core[TRANSFER_COMMIT],
                    window_cfg[TRANSFER_COMMIT]));
     note($sformatf("snapshots leave at clk_core edge %0d after the core reset, and every %0d edges",
                    snapshot_phase, SNAPSHOT_PERIOD));
-    if (toggle_edge < 0)
+    if (send_edge < 0)
       fail("no snapshot seen in the reference case");
     for (int transfer = TRANSFER_COMMIT; transfer <= TRANSFER_SNAPSHOT; transfer++)
       if (transfer_only == "" || transfer_only == (transfer == TRANSFER_COMMIT ? "commit" : "snapshot"))
         for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
           sweep(transfer_t'(transfer), reset_kind_t'(kind));
+
+    // The waiting cases run with the commit sweep's register reset.
+    if ((transfer_only == "" || transfer_only == "commit") && (kind_only == "" || kind_only == "cfg"))
+      sweep_waiting();
     finish_run();
   end
 
