@@ -5,9 +5,15 @@
 # case, from tasks that tests/reset_sweep/start_state.py writes for the netlist; while the
 # bits load, the clock mux's clk_a and clk_b gates are held off. The latches keep the values
 # that -initreg draws at time zero, and each shard takes its own seed. The six shards run
-# side by side, RESET_SWEEP_THREADS threads each.
+# side by side, RESET_SWEEP_THREADS threads each. The same script writes the bench's probes
+# of RTL registers for the netlist.
 RESET_SWEEP_RTL_OPTIONS = --two-state=random:$(SIM_SEED) --two-state-module corr_slice --two-state-untimed \
-  --two-state-fast -DREDRAW_STATE='$$poppy_redraw'
+  --two-state-fast -DREDRAW_STATE='$$poppy_redraw' $(RESET_SWEEP_HANDSHAKE)
+
+# The mended parts send the status snapshot by a request and acknowledge, release 1.0 and
+# the parts before the mends by a toggle. The probe script tells them apart on the netlist.
+RESET_SWEEP_HANDSHAKE = $(if $(shell grep -ls 'snapshot_request' $(SIM_RTL)),-DSNAPSHOT_HANDSHAKE)
+
 RESET_SWEEP_SHARDS = commit_core commit_cfg commit_both snapshot_core snapshot_cfg snapshot_both
 RESET_SWEEP_NETLIST_TARGETS = $(addprefix reset_sweep_netlist_,$(RESET_SWEEP_SHARDS))
 
@@ -36,7 +42,8 @@ $(RESET_SWEEP_NETLIST_TARGETS): reset_sweep_netlist_%:
 	@test -s $(RESET_SWEEP_NETLIST) || { echo "reset_sweep_netlist_$*: missing $(RESET_SWEEP_NETLIST)"; exit 1; }
 	@mkdir -p $(SIM_DIR)/reset_sweep_netlist_$*
 	python3 tests/reset_sweep/start_state.py --netlist $(abspath $(RESET_SWEEP_NETLIST)) --cells $(SIM_RVT_MODELS) \
-	  --hold $(RESET_SWEEP_HOLD) --out $(SIM_DIR)/reset_sweep_netlist_$*/start_state.svh
+	  --hold $(RESET_SWEEP_HOLD) --out $(SIM_DIR)/reset_sweep_netlist_$*/start_state.svh \
+	  --probes-out $(SIM_DIR)/reset_sweep_netlist_$*/netlist_probes.svh
 	$(call simulate,reset_sweep_netlist_$*,reset_sweep_tb,tests/reset_sweep/reset_sweep_tb.sv,$(abspath $(RESET_SWEEP_NETLIST)),RESET_SWEEP PASS,-DNETLIST +incdir+$(SIM_DIR)/reset_sweep_netlist_$* -initreg random:$(RESET_SWEEP_SEED) --threads $(RESET_SWEEP_THREADS) +draw_seed=$(RESET_SWEEP_SEED) +draw_every=$(RESET_SWEEP_DRAW_EVERY) +transfer=$(firstword $(subst _, ,$*)) +reset=$(lastword $(subst _, ,$*)))
 
 reset_sweep_netlist:
