@@ -354,29 +354,31 @@ cells of their cluster, and the gates are ``dont_touch``. Each cluster holds
 NAND2, NOR2, INV, BUF, AOI22, OAI22 and XOR2 gates and two flip-flops, whose
 clock pins are on ``clk_core``. :doc:`plan` gives the mix and places. The
 flow's ECO stage (``flow/eco.tcl``) repairs and reroutes only changed nets on
-the routed database and reports every change. Revision 2 uses five gates of the
-center cluster (``spare_center_oai22_0`` and ``_1``, ``spare_center_inv_0`` and
-``_1``, ``spare_center_aoi22_0``); the other 105 stay free.
+the routed database and reports every change. Each part's layout carries the same
+110 spare cells, all free.
 
 Revision 2
 ----------
 
-Revision 2 is release 1.0's layout with a metal-only ECO (``eco/``, run 009 in
-the working build and runs 011 and 014 from clean clones, with the same ECO DEF).
-The base layers, placement, pins, LEF and clock tree are release 1.0's, and the
-wires of M6 to M9 too; 15 nets on M1 to M5 change. What changes for the chip:
+Revision 2 is laid out from release 1.0's sources with revision 2's register change and
+the port mends (``eco/rev2.patch``, ``eco/ports.patch``), on release 1.0's outline,
+ports, pin shapes and order, macro places and M8 and M9 straps (run 029). What changes
+for the chip against release 1.0:
 
 - The timing models: ``views/corr_slice_rev2_<mode>_<corner>.lib`` replace
-  ``views/corr_slice_<mode>_<corner>.lib``. Only arcs that the register port's
-  read path and ``reg_rdata`` touch differ; every port, pin and the LEF are the
-  same, so the chip's floorplan and routing to the block stay as they are.
-- The GDS, netlist and SPEF of ``make rev2_views``, with the sha256 of each in
-  run 014, equal to run 011's (release 1.0's in runs 010 and 014).
+  ``views/corr_slice_<mode>_<corner>.lib``. The LEF is release 1.0's byte for byte, so
+  the chip's floorplan and routing to the block stay as they are. The placement, the
+  clock tree and every net inside the block are new.
+- The GDS, netlist and SPEF of ``make rev2_views``, with the sha256 of each in run 029.
+- The ``clk_core`` tree measures 262.3 ps of insertion from ``clk_a`` and 266.0 ps from
+  ``clk_b`` at SS with 44.1 ps of skew at the registers (run 029).
+- Power on the workload is 91.5 mW at TT, with 0.940 mW of leakage (run 029).
 
 What changes for the driver:
 
 - ``ID`` [15:8] reads 2 (``ID`` reads 0x47430240 with 64 lags). Software tells
-  the revisions apart by that field.
+  revision 1 and revision 2 apart by that field. The port mends do not change ``ID``,
+  so a driver cannot tell revision 2 with the mends from revision 2 before them.
 - An accepted commit clears ``STATUS.COMMIT_ERROR``. After each write to
   ``COMMIT`` the driver reads ``STATUS``: ``COMMIT_ERROR`` at 1 says that a
   commit was refused since the last accepted one, with no clearing write in
@@ -385,6 +387,11 @@ What changes for the driver:
   commits from the sticky flag does not: it must read the flag after each
   commit. :doc:`interface` (sections Commit and Revisions) gives the outcome of
   each case.
+- With the port mends, the last integration before a pause in ``smp_valid`` leaves
+  without waiting for another sample, a change of ``RATIO`` between codes 2 and 3
+  starts no settle window, a core reset no longer publishes a false status
+  snapshot (``STATUS`` keeps the last one until the next), and a register reset
+  never lets a refused ``COMMIT`` into the core.
 
 1.2 GHz speed grade
 -------------------
