@@ -27,3 +27,6 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 026,2026-12-25,508c4d8,power breakdown at SS of release 1.0 and the low-power part (script only on existing SS power reports),64,not run,not run,not run,not run,not run,not run,not run,at SS release 1.0 85.27 mW and the part 51.54 mW; macro rclk+wclk 36.6 to 5.7 mW; flop clock pins 8.69 to 6.60 mW; clock network 4.48 to 4.82 mW; logic 9.67 to 8.61 mW; leakage 1.193 to 1.249 mW (clock tree SLVT buffers and ICGx2 +0.097 mW)
 027,2026-12-25,68810d8,lockstep fault probe: 21 more gate faults planted by hand in scratch copies of the part's RTL,64,not run,not run,not run,not run,not run,not run,not run,14 faults that change function all fail within 20000 cycles a mode; 7 pass at full length with 3 seeds (2 gates left open and power only; 4 unobservable by construction; 1 scan only); lag_data X-equal only before the first word; run end not drained
 028,2026-12-25,508c4d8,make signoff over release 1.0 / revision 2 / the grade / the low-power part from a clean clone then the part's release run,64,38921,7973,45.9,0.0,14.6,0,0,SIGNOFF PASS on all four (31/32/32/32) with every released DEF netlist and GDS rebuilt byte for byte and the part's equal to runs 024 and 025; every own script passes; 234.9 min exit 0; --release SIGNOFF PASS (18.4 min exit 0)
+029,2026-12-25,a8b91dd,revision 2 with the port mends laid out from its patched copy then views own checks and sign-off with --record,64,46993,8776,44.2,0.0,17.3,0,0,SIGNOFF PASS (31); starting utilization 54.4%; skew 44.1 ps; 91.48 mW at TT; sweep fails 689 of 3238 RTL cases before the mends and passes after (RTL and netlist); port runs fail before and pass after
+029,2026-12-25,a8b91dd,the 1.2 GHz grade with the port mends laid out from its patched copy then views own checks and sign-off with --record,64,49627,9021,30.5,0.0,17.0,0,0,SIGNOFF PASS (31); starting utilization 55.9% (pending); skew 38.2 ps; 109.52 mW at TT; latency 57 cycles; BUSY falls 55.3 to 65.3 ns after the boundary over 16 periods
+029,2026-12-25,a8b91dd,the low-power part with the port mends laid out from its patched copy then views own checks and sign-off with --record,64,38886,8042,14.0,0.0,15.6,0,0,SIGNOFF PASS (31); starting utilization 49.9% (pending); skew 63.6 ps; 57.25 mW and 0.955 mW leakage at TT (goals 68.0 and 0.97); lockstep 0 mismatches
