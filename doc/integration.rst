@@ -308,13 +308,21 @@ Resets
 ``rst_core_n`` must stay low for at least 10 ns and ``rst_cfg_n`` for at least
 8 ``clk_cfg`` cycles with ``clk_cfg`` running. The resets may be released in
 either order. The commit request is cleared at once by ``rst_cfg_n``, so a
-core that leaves its reset first takes no stale commit. ``make reset_sweep``
-asserts each reset at its minimum length, alone and together, at every
-``clk_core`` and ``clk_cfg`` cycle of a commit and of a status snapshot
-transfer, from a random start state, and every case ends as
-:doc:`interface` specifies (690 and 414 cases on the RTL with ``clk_a`` and
-``clk_b``, 690 on the final netlist from 90 start states loaded into every
-flip-flop; run 014, and the same on revision 2's netlist in the same run).
+core that leaves its reset first takes no stale commit, and no commit is
+accepted from the edge at which ``rst_cfg_n`` is seen low, so a ``COMMIT``
+written as the reset asserts never reaches the core. A core reset sends no
+status snapshot. ``make reset_sweep`` asserts each reset at its minimum length,
+alone and together, at every ``clk_core`` and ``clk_cfg`` cycle of a commit and
+of a status snapshot transfer, and places ``COMMIT`` writes, refused and
+accepted, at each ``clk_cfg`` edge around a register reset's assertion while a
+commit waits, from a random start state. Every loaded snapshot must equal, field
+by field, a word that the core sent, and the hold register must hold the last
+accepted set. On revision 2 and the low-power part it passes 3,238 and 2,314
+cases on the RTL (``clk_a``, ``clk_b``) and 982 on the final netlist from 128
+start states loaded into every flip-flop, on the grade 3,655, 2,314 and 1,132
+(run 029). The simulation has no cell delays, so it shows that the held words do
+not change near the edges that load them, but not how a load would resolve on
+silicon if they did.
 
 Lag port
 --------
