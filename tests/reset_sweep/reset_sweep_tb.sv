@@ -6,9 +6,10 @@ module reset_sweep_tb;
   localparam real CORE_RESET_NS = 10.0;
   localparam int CFG_RESET_CYCLES = 8;
 
-  // Status snapshot period and the snapshot whose transfer is swept. Release 1.0's toggle
-  // rises with the 11th snapshot after the core reset and falls with the 12th, and a core
-  // reset clears it, so the sweep covers both.
+  // Status snapshot period and the snapshots whose transfer is swept. Snapshot N is the one
+  // that leaves at clk_core edge 256 (N - 1) + snapshot_phase after the core reset. Release
+  // 1.0's toggle falls with snapshot 11 and rises with snapshot 12, and a core reset clears
+  // it, so the sweep covers both.
   localparam int SNAPSHOT_PERIOD = 256;
   localparam int SNAPSHOT_SWEPT[2] = '{11, 12};
 
@@ -1178,6 +1179,8 @@ module reset_sweep_tb;
       begin
         @(posedge reg_req);
         #(ACK_AFTER_REQUEST_NS + offset);
+        if (clk_cfg_edge_near())
+          #0.004;
         accepts_before = commit_accepts;
         refusals_before = commit_refusals;
         swept_reset = 1;
@@ -1287,7 +1290,8 @@ module reset_sweep_tb;
   endtask
 
   // Offsets run from 21 ns before the write's acknowledge edge, ahead of the first edge that
-  // sees reg_req, to 11 ns after it, half a step off every clk_cfg edge.
+  // sees reg_req, to 11 ns after it. The default steps keep them half a step off every
+  // clk_cfg edge, and an offset that still falls on a rising edge moves 4 ps later.
   task automatic sweep_waiting();
     int steps;
     steps = 32000 / waiting_step_ps;
