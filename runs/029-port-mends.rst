@@ -98,6 +98,22 @@ an accepted commit waits. On revision 2's RTL before the mends (``make
 rev2_reset_sweep_rtl PORTS_PATCH=``) it fails 689 of 3,238 cases: a word of zeros that
 the core never sent is loaded after a core reset, the held word changes 0.5 ns after the
 edge that loads it, and in 200 cases the hold register changes with no commit accepted.
+On the grade's and the part's RTL, with only ``cfg_cross.v`` put back to release 1.0's
+(their own patches no longer apply without the mends), it fails 649 of 3,655 and 689 of
+3,238 cases, and with ``clk_b`` 456 of 2,314 on every part. Release 1.0's netlist fails
+88 of 152 cases of the core-reset snapshot shard and 20 of 218 of the register-reset
+commit shard. Each new check was also seen failing once on a planted wrong expectation
+(13 plants on revision 2's mended RTL), and the planted faults
+``tests/faults/snapshot_kept.patch`` and ``request_sync_clear.patch`` fail it on release
+1.0's RTL and on revision 2's mended RTL. Some messages before the mends::
+
+   clk_cfg loads a word that the core did not send: SOURCE 0 SETTLING 0 ACTIVE 0 SEQUENCE 0
+     FRAMES 0 OVERRUN 0; it sent SOURCE 1 SETTLING 0 ACTIVE 1 SEQUENCE 6 FRAMES 5 OVERRUN 0
+   STATUS reads SOURCE 0 with clk_core on clk_b, STATUS 00000020
+   the held word changed after the clk_cfg edge that loaded it, by 0.500 ns
+   hold register changed with no commit accepted: 000004d00103, expected 000000500101
+   set in force not the held set after the take at this edge: 000002680081, expected 000000280081
+
 After the mends it passes on the RTL and the final netlist of each part:
 
 .. list-table::

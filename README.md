@@ -108,7 +108,7 @@ Figures come from run 029, on the layout with the port mends.
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 500 ps, model match | shortest phase 500 ps, frames match | `make rev2_sims` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make rev2_sims` | met |
 | Mode switch with SS and FF delays of the extracted layout, 8 `clk_b` phases | no pulse < 500 ps | no pulse shorter than steady `clk_a`'s; steady `clk_a` itself gives 498.0 ps at the mux output (SS) and 495.8 ps at a leaf (FF) | `make rev2_switch_sdf` | missed (`signoff/pending`) |
-| Reset sweep over the commit and snapshot transfers | every case as specified | 3,238 and 2,314 cases on the RTL (`clk_a`, `clk_b`), 640 of each with `COMMIT` writes at a register reset's assertion while a commit waits; 982 on the final netlist from 128 start states loaded into every flip-flop; every loaded snapshot compared field by field with the words the core sent, and the hold register with the last accepted set | `make rev2_reset_sweep` | met |
+| Reset sweep over the commit and snapshot transfers | every case as specified | 3,238 and 2,314 cases on the RTL (`clk_a`, `clk_b`), 640 of each with `COMMIT` writes at a register reset's assertion while a commit waits; 982 on the final netlist from 128 start states loaded into every flip-flop; every loaded snapshot compared field by field with the words the core sent, and the hold register with the last accepted set | `make rev2_reset_sweep` | met in simulation; the load on silicon is not checked (below) |
 | Timing models against flat timing | within 5 ps or 2% | within 0.6 ps | `make rev2_compare_models` | met |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make rev2_latency` | met |
 | Lag latency (last sample to header) | reported | 56 `clk_core` cycles at each ratio | `make rev2_latency` | -- |
@@ -138,11 +138,25 @@ Open for revision 2, each written down with its reason:
 - Sign-off's RTL-to-netlist check rests 8 of its 32,054 compare points (lag product
   registers) on 20,000 random cycles rather than a proof; its `equiv` check and `make
   rev2_equiv` prove the whole netlist.
-- The reset sweep runs without cell delays, so it cannot show a load that takes a
-  mixture of two words or goes metastable on silicon; it shows that the held word and
-  the hold register do not change near the edges that load them. It draws the start
-  state of the flip-flops only, not of the latches, and loads a new one before every
-  eighth netlist case.
+- The reset sweep is not called met: it runs without cell delays, so it cannot show a
+  load that takes a mixture of two words or goes metastable on silicon. It shows that
+  the held snapshot does not change within 2 ns of a `clk_cfg` edge that loads it (a
+  margin of our own, not taken from the layout's delays) and that the hold register
+  changes only with an accepted commit. Its other limits: it draws the start state of
+  the flip-flops only, not of the latches, and loads a new one before every eighth
+  netlist case; the netlist runs use one reset point per `clk_core` period, 1 ns steps
+  in the waiting-commit cases and `clk_a` only; in the waiting-commit cases only
+  `rst_cfg_n` is swept, commit B is always cancelled (the branch in which the core takes
+  it is allowed but never seen), and only the first frame after the reset is checked;
+  the core reset is always 10 ns long; a loaded word may equal the newest word sent
+  before the previous load, so a stale reload of that word would pass; and the SOURCE
+  check assumes that `mode_sel` does not change during the sweep.
+- Release 1.0's sign-off faults `snapshot_kept` and `request_cleared_late_sweep`, which
+  plant faults in release 1.0's `cfg_cross.v`, no longer prove anything, because the
+  sweep now fails on release 1.0's RTL without them. The sweep was seen failing on both
+  planted faults on revision 2's mended RTL, where it otherwise passes, and on 13
+  planted wrong expectations, one for each new check (run 029), but no sign-off fault
+  entry of the mended parts plants them.
 
 ## 1.2 GHz speed grade
 
@@ -189,7 +203,7 @@ grade's change set is run 016, and the timing correlation with sign-off run 015.
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 416 ps, model match | shortest phase 416 ps, frames match | `make fast_sims` | met |
 | Mode switch with SS and FF delays, 8 `clk_b` phases | each pin against its own steady phase, which is >= 408 ps | 16 of 16 runs pass; shortest steady phase 411.1 ps (SS) and 411.9 ps (FF) | `make fast_switch_sdf` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make fast_sims` | met |
-| Reset sweep over the commit and snapshot transfers | every case as specified | 3,655 and 2,314 cases on the RTL (`clk_a`, `clk_b`), 640 of each with `COMMIT` writes at a register reset's assertion while a commit waits; 1,132 on the final netlist from 143 start states loaded into every flip-flop; every loaded snapshot compared field by field with the words the core sent, and the hold register with the last accepted set | `make fast_reset_sweep` | met |
+| Reset sweep over the commit and snapshot transfers | every case as specified | 3,655 and 2,314 cases on the RTL (`clk_a`, `clk_b`), 640 of each with `COMMIT` writes at a register reset's assertion while a commit waits; 1,132 on the final netlist from 143 start states loaded into every flip-flop; every loaded snapshot compared field by field with the words the core sent, and the hold register with the last accepted set | `make fast_reset_sweep` | met in simulation; the load on silicon is not checked (below) |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles for groups 0 to 3 | `make fast_latency` | met |
 | Lag latency (last sample to header) | reported | 57 `clk_core` cycles at each ratio | `make fast_latency` | -- |
 | Timing models against flat timing | within 5 ps or 2% | within 0.5 ps | `make fast_compare_models` | met |
@@ -202,8 +216,8 @@ Open for the grade, each written down with its reason:
   (55.9% against 54 +- 1%), since the grade keeps release 1.0's core by its own
   specification; the row stands in `signoff/pending`.
 - The items of revision 2 stand for the grade too: the mutant survivors argued
-  unobservable, the typical-only macro models and an LVS that traces metal to the
-  cells' pins only.
+  unobservable, the reset sweep's limits, the typical-only macro models and an LVS that
+  traces metal to the cells' pins only.
 - The bench's `resets` run keeps only 12.2 ns between its reset and the boundary at
   0.80 ns (300 cases, run 021); its lead lies in `eco/rev2.patch`, which is kept as it
   is, and it holds at 0.832 ns with 27.2 ns.
@@ -260,7 +274,7 @@ mends.
 | Mode switch, RTL and netlist | no pulse < 500 ps, model match | 16 of 16 | `make lp_sims` | met |
 | Mode switch with SS and FF delays | no pulse < 500 ps | each pin against its own steady phase passes; steady `clk_a` gives 495.4 ps (SS) and 491.4 ps (FF) at a leaf | `make lp_switch_sdf` | missed (`signoff/pending`) |
 | Four-state reset | no control output unknown | pass | `make lp_sims` | met |
-| Reset sweep over the commit and snapshot transfers | every case as specified | 3,238 and 2,314 cases on the RTL (`clk_a`, `clk_b`), 640 of each with `COMMIT` writes at a register reset's assertion while a commit waits; 982 on the final netlist from 128 start states loaded into every flip-flop; every loaded snapshot compared field by field with the words the core sent, and the hold register with the last accepted set | `make lp_reset_sweep` | met |
+| Reset sweep over the commit and snapshot transfers | every case as specified | 3,238 and 2,314 cases on the RTL (`clk_a`, `clk_b`), 640 of each with `COMMIT` writes at a register reset's assertion while a commit waits; 982 on the final netlist from 128 start states loaded into every flip-flop; every loaded snapshot compared field by field with the words the core sent, and the hold register with the last accepted set | `make lp_reset_sweep` | met in simulation; the load on silicon is not checked (below) |
 | History read to product register | <= 6 cycles | 3, 4, 5, 6 cycles | `make lp_latency` | met |
 | Lag latency (last sample to header) | reported | 56 `clk_core` cycles at each ratio | `make lp_latency` | -- |
 | Timing models against flat timing | within 5 ps or 2% | within 0.5 ps | `make lp_compare_models` | met |
@@ -285,8 +299,10 @@ Open for the part, each written down with its reason:
   costs power only, nor test enables tied low, since it holds `scan_en` at 0 and the
   RTL has no chains. It compares `lag_data` as equal while both sides are X before the
   first word, and it does not drain the banks at its end.
-- The items of revision 2 stand for the part too: typical-only macro models and an LVS
-  that traces metal to the cells' pins only.
+- The items of revision 2 stand for the part too: the reset sweep's limits,
+  typical-only macro models and an LVS that traces metal to the cells' pins only. The
+  sweep leaves 91 latches of the part's netlist (the clock gates' and the lockup
+  latches) with no drawn start state.
 - Not rerun on the new layout: the power breakdown by group and the workload power at
   SS (`signoff/corr_slice_lp_power_ss.toml`), which were 51.54 mW and 1.249 mW of
   leakage on the layout before the mends (run 026); glitch power was never run.
