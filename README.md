@@ -27,15 +27,20 @@ and the power grid's M8 and M9 straps run over the whole block.
 
 Figures in this README come from run 029
 ([runs/029-port-mends.rst](runs/029-port-mends.rst)): the three parts laid out from
-their patched copies at `THREADS=8` in the working build, stage by stage, at the
-commits named there, then each part's views, own checks and port runs and the whole
-sign-off with `--record`.
+their patched copies at `THREADS=8` in the working build, then each part's views, own
+checks and port runs and the whole sign-off with `--record`. Run 030
+([runs/030-clean-clone-3e9146a.rst](runs/030-clean-clone-3e9146a.rst)) ran `make
+signoff THREADS=8` as one command from a clean clone of commit 3e9146a in 106.3
+minutes, exit status 0: each part rebuilt to run 029's DEF, netlist and GDS byte for
+byte, every own script passed, and the sign-off of each part gave SIGNOFF PASS with 32
+checks. The commits after 3e9146a change documents, run records and one step of the
+reset sweep bench that does not act at its default steps.
 
 | Part | Final DEF (sha256) | Sign-off | Own checks | Open |
 |---|---|---|---|---|
-| Revision 2 | f75f8489 | SIGNOFF PASS, 31 checks | all pass | literal 500 ps pulse rule with the layout's delays |
-| 1.2 GHz grade | 15621bc8 | SIGNOFF PASS, 31 checks | all pass but the starting utilization | starting utilization 55.9% |
-| Low-power part | 075926e8 | SIGNOFF PASS, 31 checks | all pass but the starting utilization and the literal pulse rule | starting utilization 49.9%; literal 500 ps pulse rule |
+| Revision 2 | f75f8489 | SIGNOFF PASS, 32 checks | all pass | literal 500 ps pulse rule with the layout's delays |
+| 1.2 GHz grade | 15621bc8 | SIGNOFF PASS, 32 checks | all pass but the starting utilization | starting utilization 55.9% |
+| Low-power part | 075926e8 | SIGNOFF PASS, 32 checks | all pass but the starting utilization and the literal pulse rule | starting utilization 49.9%; literal 500 ps pulse rule |
 
 Each open item stands in `signoff/pending` with its figure and reason. The release
 run (`signoff run ... --release`) has not been run on these layouts, and SS power was
