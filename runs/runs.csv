@@ -30,4 +30,4 @@ run,date,commit,stage,lags,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,not
 029,2026-12-25,a8b91dd,revision 2 with the port mends laid out from its patched copy then views own checks and sign-off with --record,64,46993,8776,44.2,0.0,17.3,0,0,SIGNOFF PASS (31); starting utilization 54.4%; skew 44.1 ps; 91.48 mW at TT; sweep fails 689 of 3238 RTL cases before the mends and passes after (RTL and netlist); port runs fail before and pass after
 029,2026-12-25,a8b91dd,the 1.2 GHz grade with the port mends laid out from its patched copy then views own checks and sign-off with --record,64,49627,9021,30.5,0.0,17.0,0,0,SIGNOFF PASS (31); starting utilization 55.9% (pending); skew 38.2 ps; 109.52 mW at TT; latency 57 cycles; BUSY falls 55.3 to 65.3 ns after the boundary over 16 periods
 029,2026-12-25,a8b91dd,the low-power part with the port mends laid out from its patched copy then views own checks and sign-off with --record,64,38886,8042,14.0,0.0,15.6,0,0,SIGNOFF PASS (31); starting utilization 49.9% (pending); skew 63.6 ps; 57.25 mW and 0.955 mW leakage at TT (goals 68.0 and 0.97); lockstep 0 mismatches
-030,2026-12-25,3e9146a,make signoff over revision 2 / the grade / the low-power part (on release 1.0's rebuilt layout) from a clean clone,64,46993,8776,44.2,0.0,15.6,0,0,SIGNOFF PASS on all three (32 each) with DEFs netlists and GDS byte for byte run 029's; every own script passes (starting utilization of the grade and the part open as pending); 24 of 24 sweep runs; 106.3 min exit 0
+030,2026-12-25,3e9146a,make signoff over revision 2 / the grade / the low-power part (on release 1.0's rebuilt layout) from a clean clone (cells and area of revision 2; slacks the worst of the three),64,46993,8776,14.0,0.0,15.6,0,0,SIGNOFF PASS on all three (32 each) with DEFs netlists and GDS byte for byte run 029's; every own script passes (starting utilization of the grade and the part open as pending); 24 of 24 sweep runs; 106.3 min exit 0
