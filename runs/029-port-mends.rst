@@ -247,7 +247,7 @@ simulation of revision 2's RTL with a probe bench written for that purpose and n
 Not run
 -------
 
-- The release runs (``--release``) of the three parts.
+- The release runs (``--release``) of the three parts, which run 030 records.
 - SS power and the power breakdown on the new layouts.
 - The grade's and the part's own checks were run with the reset sweep left out and the
   sweep run on its own after the sweep's change; run 030 runs them together.

@@ -49,4 +49,12 @@ on an edge, and the RTL sweeps on the final bench give the same case counts and
 outcomes on the three parts (3,238 / 2,314, 3,655 / 2,314 and 3,238 / 2,314, 0 failed).
 The netlist shards were not run again on that bench.
 
-Not run: the release runs (``--release``), SS power and the power breakdown.
+On the working build, whose three layouts are the same files, ``signoff run
+signoff/<part>.toml --release -j 8 --out build/signoff/<part>_release`` then passed for
+each part in turn::
+
+   SIGNOFF PASS corr_slice-rev2: 32 passed; not applicable: antenna, levels   (797 s, exit 0)
+   SIGNOFF PASS corr_slice_fast: 32 passed; not applicable: antenna, levels   (702 s, exit 0)
+   SIGNOFF PASS corr_slice_lp: 32 passed; not applicable: antenna, levels     (578 s, exit 0)
+
+Not run: SS power and the power breakdown.

@@ -42,9 +42,11 @@ reset sweep bench that does not act at its default steps.
 | 1.2 GHz grade | 15621bc8 | SIGNOFF PASS, 32 checks | all pass but the starting utilization | starting utilization 55.9% |
 | Low-power part | 075926e8 | SIGNOFF PASS, 32 checks | all pass but the starting utilization and the literal pulse rule | starting utilization 49.9%; literal 500 ps pulse rule |
 
-Each open item stands in `signoff/pending` with its figure and reason. The release
-run (`signoff run ... --release`) has not been run on these layouts, and SS power was
-not rerun on them.
+Each open item stands in `signoff/pending` with its figure and reason. `signoff run
+signoff/<part>.toml --release` then passed on each part's layout of run 030's build
+inputs (SIGNOFF PASS, 32 checks, exit status 0; 797, 702 and 578 s). The three parts at
+commit 3e9146a are released as release 1.2 (revision 2), release 2.1 (the grade) and
+release 3.1 (the low-power part). SS power was not rerun on them.
 
 ## Port mends
 
