@@ -415,7 +415,7 @@ mutants.
 | Lags, products per cycle | 40 to 64, >= 8 x lags | 64, 512 | bench workload | met |
 | Bench on RTL and both netlists | every run | 12 of 12 on each | sign-off `bench`, `gatesim` | met |
 | Coverage | 90% lines and branches | 100% / 99.1% | sign-off | met |
-| Mutants | 85% / 70% | 93.3% / 95% (three survivors, those of revision 2 above) | sign-off | met |
+| Mutants | 85% / 70% | 93.3% / 95% (three survivors, the first three of revision 2 above) | sign-off | met |
 | Own checks fail on a planted fault | every check | 11 of 11 faults caught | sign-off `faults` | met |
 | Mode switch, RTL and netlist, 8 `clk_b` phases | no pulse < 500 ps, model match | shortest phase 500 ps, frames match | `make sims` | met |
 | Four-state reset, RTL and netlist | no control output unknown | pass | `make sims` | met |
