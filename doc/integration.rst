@@ -6,15 +6,25 @@ the distributor to the north and the FFT and readout engine to the south. The
 views are built by ``make views`` and the pin order of both neighbors is in
 :doc:`pin_order`.
 
+Three parts are delivered, each laid out with the port mends on release 1.0's
+outline, ports, pin plan and supply straps (run 029): revision 2 (release
+1.2), the 1.2 GHz speed grade (release 2.1) and the low-power part (release
+3.1). The sections up to Known weaknesses hold for all three unless a part's
+own section says otherwise. The README's targets table of each part gives its
+measured figures; release 1.0's are in the README's section Earlier releases.
+
 Views
 -----
 
 ``make views`` builds every view from the final layout into
-``build/corr_slice/views/``, one timing session for each mode and corner. The
-SS and FF models of each mode and the LEF are committed under ``views/`` by
-``make views_commit``, which copies them from a build of the signed-off
-layout. Each Liberty, LEF and SDC view names ``flow/views.tcl`` and
-``make views`` in its first line.
+``build/corr_slice/views/``, one timing session for each mode and corner, and
+``make rev2_views``, ``fast_views`` and ``lp_views`` do the same for each part
+into ``build/rev2/``, ``build/fast/`` and ``build/lp/``. The SS and FF models of
+each mode and the LEF are committed under ``views/`` by ``make views_commit``
+(``rev2_views_commit`` and so on), which copies them from a build of the
+signed-off layout. The table names release 1.0's files; each part's committed
+models carry its name, as its section below says. Each Liberty, LEF and SDC
+view names ``flow/views.tcl`` and ``make views`` in its first line.
 
 .. list-table::
    :header-rows: 1
@@ -91,64 +101,10 @@ interpolation of the model, and the 2% serves the longer REALTIME and SHIFT
 paths. The same run compares the block's worst slack under the resolved and
 the source constraints at SS, where they must agree within 0.5 ps.
 
-``make compare_models`` on the layout of run 007 gave these largest
-differences (model minus flat, in ps) over all compared bits:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Setup
-     - Hold
-     - Resolved SDC, setup / hold
-   * - PLAYBACK
-     - SS
-     - -0.3 (``lag_data[63]``)
-     - +0.2 (``smp_data[29]``)
-     - +0.0 / +0.0
-   * - PLAYBACK
-     - TT
-     - -0.4 (``lag_data[54]``)
-     - +0.2 (``smp_data[65]``)
-     - +0.0 / -0.0, not judged
-   * - PLAYBACK
-     - FF
-     - -0.3 (``lag_data[2]``)
-     - +0.2 (``smp_data[65]``)
-     - +0.1 / -0.1, not judged
-   * - REALTIME
-     - SS
-     - -0.5 (``lag_data[54]``)
-     - +0.2 (``smp_data[29]``)
-     - +0.0 / +0.0
-   * - REALTIME
-     - TT
-     - -0.4 (``lag_data[53]``)
-     - +0.1 (``smp_data[65]``)
-     - +0.0 / -0.0, not judged
-   * - REALTIME
-     - FF
-     - -0.3 (``lag_data[4]``)
-     - +0.1 (``smp_data[65]``)
-     - +0.0 / -0.1, not judged
-   * - SHIFT
-     - SS
-     - -0.2 (``smp_data[29]``)
-     - -0.2 (``lag_data[54]``)
-     - +0.0 / +0.0
-   * - SHIFT
-     - TT
-     - -0.2 (``smp_data[65]``)
-     - -0.3 (``lag_data[36]``)
-     - +0.0 / -0.0, not judged
-   * - SHIFT
-     - FF
-     - -0.3 (``lag_data[4]``)
-     - +0.2 (``smp_data[65]``)
-     - +0.0 / -0.1, not judged
-
-Every compared arc of every model lies within 0.5 ps of flat timing.
+On the layouts of run 029 every compared arc of every model lies within
+0.6 ps of flat timing on revision 2 and within 0.5 ps on the grade and the
+low-power part (``make rev2_compare_models``, ``fast_compare_models``,
+``lp_compare_models``).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -280,11 +236,38 @@ pins to that table.
 Clocks
 ------
 
-``clk_a`` and ``clk_b`` enter at the north center. The block's ``clk_core``
-tree, mux included, measures 266.9 ps of insertion from ``clk_a`` and 271.1 ps
-from ``clk_b`` at SS, with 52.0 ps of skew at the registers (``make
-clock_figures``, run 007). At TT the figures are 200.1 and 202.9 ps, at FF 163.9
-and 166.3 ps. The neighbors' trees should be balanced to the SS figures.
+``clk_a`` and ``clk_b`` enter at the north center. Each part's ``clk_core``
+tree, mux included, measures this insertion from ``clk_a`` and ``clk_b`` to its
+latest register or macro clock pin, and this skew over all its register and
+macro clock pins, gated ones included (``make rev2_clock_figures``,
+``fast_clock_figures``, ``lp_clock_figures``, run 029, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SS, ``clk_a`` / ``clk_b``
+     - TT
+     - FF
+     - Skew at SS
+   * - Revision 2
+     - 262.3 / 266.0
+     - 195.9 / 198.6
+     - 159.9 / 162.3
+     - 44.1
+   * - Grade
+     - 261.7 / 266.3
+     - 195.2 / 198.4
+     - 159.2 / 162.0
+     - 38.2
+   * - Low-power part
+     - 259.5 / 262.8
+     - 198.8 / 200.9
+     - 168.7 / 170.6
+     - 63.6
+
+The neighbors' trees should be balanced to the SS figures of the part beside
+them; the three parts lie within 3.5 ps of each other there.
 ``clk_cfg`` enters on the west edge with the register port. In SHIFT the block
 runs its ``clk_cfg`` domain from ``clk_scan``.
 
@@ -299,8 +282,9 @@ Both neighbors must switch ``mode_sel`` within that interval, and both sources
 must run during a switch. A source that has stopped is recovered by
 ``rst_core_n``. The mode switch simulation passes on the RTL and the final
 netlist at eight phases of ``clk_b`` against ``clk_a``, with no ``clk_core``
-phase shorter than 500 ps. It runs without cell delays, so duty-cycle
-distortion rests on sign-off's pulse-width check.
+phase shorter than 500 ps (416 ps on the grade). It runs without cell delays,
+so duty-cycle distortion rests on sign-off's pulse-width check and on the
+delayed run under Known weaknesses.
 
 Resets
 ------
@@ -346,11 +330,19 @@ Power
 The supply pins are the M8 straps (0.6 um at 5.4 um pitch) and the M9 straps
 (1.6 um at 10.8 um pitch) of ``VDD`` and ``VSS`` over the whole block, listed
 as pins in the LEF. The chip must feed every M9 strap. With feed points on
-the M9 straps, the block's own static drop is 0.91% (6.4 mV) on ``VDD`` and
-0.87% (6.1 mV) on ``VSS`` at the workload's 91.6 mW, with each macro at its
-model's power plus 3 mW (run 007). That leaves at least 2.09 points of the 3%
-to the chip's grid.
-The macro figures rest on a typical-only model, so they are estimates.
+the M9 straps, sign-off's static drop of the block's own grid at the workload
+(run 029) is:
+
+- revision 2: 0.89% (6.3 mV) on ``VDD`` and 0.84% (5.9 mV) on ``VSS``, with
+  each macro at its model's power plus 3 mW;
+- grade: 1.31% (9.2 mV) on ``VDD`` and 1.26% (8.8 mV) on ``VSS``, with each
+  macro at its model's power plus 3.6 mW;
+- low-power part: 0.58% (4.0 mV) on ``VDD`` and 0.59% (4.2 mV) on ``VSS``, with
+  each macro at its model's power plus 3 mW.
+
+That leaves at least 1.69 points of the 3% to the chip's grid beside the
+grade and at least 2.11 points beside the other parts. The macro figures rest
+on a typical-only model, so they are estimates.
 
 Spare cells and ECO
 -------------------
@@ -378,9 +370,9 @@ for the chip against release 1.0:
   the chip's floorplan and routing to the block stay as they are. The placement, the
   clock tree and every net inside the block are new.
 - The GDS, netlist and SPEF of ``make rev2_views``, with the sha256 of each in run 029.
-- The ``clk_core`` tree measures 262.3 ps of insertion from ``clk_a`` and 266.0 ps from
-  ``clk_b`` at SS with 44.1 ps of skew at the registers (run 029).
-- Power on the workload is 91.5 mW at TT, with 0.940 mW of leakage (run 029).
+- The ``clk_core`` tree is new; its figures are under Clocks.
+- Power on the workload at TT and leakage are in the README's revision 2 table (run
+  029). The power at SS was not measured on this layout.
 
 What changes for the driver:
 
@@ -419,19 +411,18 @@ for release 1.0 in the row. What changes for the chip:
   netlist, SPEF and SDC per mode come from ``make fast_views`` into
   ``build/fast/corr_slice/views/``, with their sha256 sums in
   ``SHA256SUMS`` there.
-- The ``clk_core`` tree measures 260.9 ps of insertion from ``clk_a`` and
-  264.8 ps from ``clk_b`` at SS with 40.5 ps of skew at the registers (run 017).
-  The neighbors' trees should be balanced to these figures.
+- The ``clk_core`` tree's figures are under Clocks.
 - An integration's header is on ``lag_data`` 57 ``clk_core`` cycles after the
   cycle in which its last sample is on ``smp_data``, one more than in revision
   2, since the bank's read-modify-write has one stage more. Every latency
   counted in taken sample cycles, including the history-to-product latency of
   3 to 6 cycles, is unchanged.
 - Register values, ``ID`` (revision 2) and the driver's view are revision 2's.
-- Power on the workload is 102.0 mW at SS and 109.4 mW at TT, against 85.3 and
-  91.6 mW for release 1.0. Leakage is 1.275 mW at SS and 0.953 mW at TT, against
-  1.193 and 0.941 mW, with 7,613 LVT and 3,168 SLVT instances against 3,832 and
-  2,644 (run 017). The macro figures rest on typical-only models.
+- Power on the workload is 109.5 mW at TT, with 0.946 mW of leakage, against
+  revision 2's 91.5 mW and 0.940 mW (run 029, the README's tables). Of the
+  grade's 57,890 instances 49,894 are RVT, 5,518 LVT and 2,478 SLVT (``make
+  fast_vt_share``, run 029). The power at SS was not measured on this layout.
+  The macro figures rest on typical-only models.
 
 Commits at 833 ps: a ``COMMIT`` is taken at an integration's boundary (the
 ``clk_core`` edge that takes its last sample) when its acknowledge rises before
@@ -443,12 +434,9 @@ polls ``STATUS`` with 90 ns accesses needs up to 180 ns for that, so at 833 ps
 a driver that changes the set at every integration must use integrations of
 two dumps or more, or write ``COMMIT`` within about 150 ns of ``BUSY``'s fall;
 otherwise the new set is taken one boundary later. :doc:`interface` (Commit
-timing for software) derives these figures.
-:doc:`interface` (Commit timing for software) gives the rule at both grades. The
-bench's ``commits`` run placed its commits by a lead in ``clk_core`` cycles and
-failed at 0.832 ns on this account (run 020); it now derives the lead from the
-``clk_a`` period and the register access time, and passes at each of 41 periods
-from 0.800 to 1.000 ns (run 021).
+timing for software) derives these figures and gives the rule at both grades.
+``make fast_commits_probe`` passes at 16 periods from 0.800 to 1.000 ns, with
+``BUSY`` falling 55.3 to 65.3 ns after the boundary (run 029).
 
 Low-power part
 --------------
@@ -457,22 +445,19 @@ The low-power part (``make lp_signoff``, sources under ``build/lp/src``) is a
 drop-in for release 1.0 in the row, with revision 2's function. What changes for
 the chip:
 
-- Power on the workload at TT is 57.1 mW against 91.6 mW for release 1.0 and
-  revision 2, and 51.5 mW at SS against 85.3 mW (run 024). Over 32 slices that is
-  about 1.83 W against 2.93 W at TT. Of the 57.1 mW, 27.7 mW is in the macros
-  (21.0 mW of it the specification's fixed 3 mW a macro), 5.6 mW in the clock
-  network, 13.2 mW in flip-flops and 10.7 mW in logic.
-- Leakage is 0.949 mW at TT and 1.249 mW at SS, against 0.941 and 1.193 mW, with
-  43,707 RVT, 3,351 LVT and 2,331 SLVT instances. The macros take 0.902 mW of it
-  at TT.
+- Power on the workload at TT is 57.25 mW against revision 2's 91.48 mW, with
+  0.955 mW of leakage against 0.940 mW (run 029, the README's tables). Over 32
+  slices that is about 1.83 W against 2.93 W at TT. Sign-off's power check puts
+  27.7 mW of the 57.25 mW in the macros (21.0 mW of it the specification's fixed
+  3 mW a macro) and 5.6 mW in the clock network. Of the part's 49,050
+  instances 44,137 are RVT, 1,627 LVT and 3,286 SLVT (``make lp_vt_share``, run
+  029). The power at SS and the breakdown by unit (``make power_breakdown``)
+  were not measured on this layout.
 - Ports, pin shapes and order, the outline, the M8 and M9 supply straps, the
   clocks, the port budgets and every timing budget are release 1.0's. The LEF is
   the same file byte for byte, so the chip's floorplan, routing and constraints
   stay as they are.
-- The ``clk_core`` tree measures 263.4 ps of insertion from ``clk_a`` and
-  267.2 ps from ``clk_b`` at SS with 48.2 ps of skew to every register and macro
-  clock pin, gated ones included (release 1.0: 266.9 ps, 271.1 ps and 52.0 ps).
-  The neighbors' trees need no change.
+- The ``clk_core`` tree's figures, with the gated branches, are under Clocks.
 - The timing models are ``views/corr_slice_lp_<mode>_<corner>.lib``. The GDS,
   netlist, SPEF and SDC per mode come from ``make lp_views`` into
   ``build/lp/corr_slice/views/``, with their sha256 sums in ``SHA256SUMS`` there.
@@ -484,10 +469,11 @@ the chip:
 Scan
 ----
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge,
-638 or 639 flip-flops each, in SHIFT on ``clk_scan``. ``scan_out`` is held
-low while ``scan_en`` is low. The chain order is in
-``build/corr_slice/scan_chains.txt`` after a build.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge, in
+SHIFT on ``clk_scan``: 642 or 643 flip-flops each on revision 2 and the
+low-power part, 655 or 656 on the grade (run 029). ``scan_out`` is held low
+while ``scan_en`` is low. The chain order is in
+``build/<part>/corr_slice/scan_chains.txt`` after a build.
 
 Known weaknesses
 ----------------
@@ -497,21 +483,21 @@ Known weaknesses
   estimates, and they stand in the GDS as empty cells to be replaced at the
   chip.
 - The mode switch simulation runs without cell delays, so it shows logical
-  pulses only. ``make switch_sdf`` runs it with SS and FF delays from the
-  extracted layout: the shortest ``clk_core`` phases are those of steady
-  ``clk_a``, 498.2 ps at the mux output and 495.4 ps to 496.8 ps at the four
-  quadrant leaves, so the tree's duty-cycle distortion alone misses the 500 ps
-  rule by up to 4.6 ps; the handover adds no shorter phase (run 014, release
-  1.0's layout and revision 2's, with equal figures).
+  pulses only. ``make <part>_switch_sdf`` runs it with SS and FF delays from
+  the extracted layout, and the handover adds no phase shorter than those of
+  steady ``clk_a`` (run 029). Those phases miss the 500 ps rule by the duty-cycle
+  distortion of the mux and tree alone: on revision 2 498.0 ps at the mux output
+  (SS) and 495.8 ps at a leaf (FF), on the low-power part 495.4 ps (SS) and
+  491.4 ps (FF) at a leaf, whose gated branches add a little. The grade's rule
+  holds each pin to its own steady phase of at least 408 ps (:doc:`interface`),
+  and its shortest steady phases are 411.1 ps (SS) and 411.9 ps (FF).
 - On the netlist the reset sweep loads a new random start state before every
-  eighth case, not before each: 90 start states over 690 cases. A load through
-  the scan chains costs about 25 s of simulation against about 1 s a case, and
-  forcing every flop's state in place slowed the whole run tenfold. The cases
-  between loads start from the state that the case before them left. The 17
-  latches are not drawn.
-- Revision 2's new nets run round the south end of ``u_bank_yw`` along the
-  core edge, some 70 um each, since the register port's flops stand west of
-  that macro and the spares east of it. Their paths keep over 8.4 ns of setup
-  slack on ``clk_cfg``.
+  eighth case, not before each; the case and start-state counts are under
+  Resets. A load through the scan chains costs about 25 s of simulation against
+  about 1 s a case, and forcing every flop's state in place slowed the whole run
+  tenfold. The cases between loads start from the state that the case before
+  them left. The latches are not drawn, the lockup latches and those of the
+  clock gates: 14 on revision 2, 15 on the grade and 91 on the low-power part
+  (the final netlists of run 029, counted in run 030's rebuild of them).
 - The models leave out exceptions that end on inner pins, and the chip must
   apply the block's global derates to them (see Model check).
