@@ -84,8 +84,9 @@ How the views are made
 A model's setup, hold and recovery checks include the block's derates, and
 its clock-to-output arcs do not. The chip must therefore time the models with
 the same global derates as the block (``set_timing_derate -early 0.95`` and
-``-late 1.05``). Without them the ``lag_data`` outputs came out 16 to 19 ps
-early at SS in PLAYBACK.
+``-late 1.05``). Without them the ``lag_data`` outputs come out early: by 16
+to 19 ps at SS in PLAYBACK on release 1.0's layout of run 004, not measured on
+the delivered parts' layouts.
 
 Model check
 ~~~~~~~~~~~
@@ -295,7 +296,7 @@ either order. The commit request is cleared at once by ``rst_cfg_n``, so a
 core that leaves its reset first takes no stale commit, and no commit is
 accepted from the edge at which ``rst_cfg_n`` is seen low, so a ``COMMIT``
 written as the reset asserts never reaches the core. A core reset sends no
-status snapshot. ``make reset_sweep`` asserts each reset at its minimum length,
+status snapshot. ``make <part>_reset_sweep`` asserts each reset at its minimum length,
 alone and together, at every ``clk_core`` and ``clk_cfg`` cycle of a commit and
 of a status snapshot transfer, and places ``COMMIT`` writes, refused and
 accepted, at each ``clk_cfg`` edge around a register reset's assertion while a
@@ -304,7 +305,7 @@ by field, a word that the core sent, and the hold register must hold the last
 accepted set. On revision 2 and the low-power part it passes 3,238 and 2,314
 cases on the RTL (``clk_a``, ``clk_b``) and 982 on the final netlist from 128
 start states loaded into every flip-flop, on the grade 3,655, 2,314 and 1,132
-(run 029). The simulation has no cell delays, so it shows that the held words do
+from 143 (run 029). The simulation has no cell delays, so it shows that the held words do
 not change near the edges that load them, but not how a load would resolve on
 silicon if they did.
 
