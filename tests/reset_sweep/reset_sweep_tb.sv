@@ -857,12 +857,17 @@ module reset_sweep_tb;
     end else begin
       repeat (index) @(posedge clk_core);
       #(fraction * core_period);
-      // A reset at the instant of a rising clk_cfg edge may or may not be seen by it, so it
-      // moves 4 ps later.
-      if (has_cfg(kind) && clk_cfg_edge_near())
-        #0.004;
+      if (has_cfg(kind))
+        step_off_clk_cfg_edge();
     end
     apply_reset(kind);
+  endtask
+
+  // A reset at the instant of a rising clk_cfg edge may or may not be seen by it, so it
+  // moves 4 ps later.
+  task automatic step_off_clk_cfg_edge();
+    if (clk_cfg_edge_near())
+      #0.004;
   endtask
 
   function automatic bit clk_cfg_edge_near();
@@ -1179,8 +1184,7 @@ module reset_sweep_tb;
       begin
         @(posedge reg_req);
         #(ACK_AFTER_REQUEST_NS + offset);
-        if (clk_cfg_edge_near())
-          #0.004;
+        step_off_clk_cfg_edge();
         accepts_before = commit_accepts;
         refusals_before = commit_refusals;
         swept_reset = 1;
