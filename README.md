@@ -33,8 +33,10 @@ checks and port runs and the whole sign-off with `--record`. Run 030
 signoff THREADS=8` as one command from a clean clone of commit 3e9146a in 106.3
 minutes, exit status 0: each part rebuilt to run 029's DEF, netlist and GDS byte for
 byte, every own script passed, and the sign-off of each part gave SIGNOFF PASS with 32
-checks. The commits after 3e9146a change documents, run records and one step of the
-reset sweep bench that does not act at its default steps.
+checks. The commits after 3e9146a change documents, run records and the reset sweep
+bench: one step that does not act at its default steps, and a task that holds that step
+once, after which the sweeps give the same cases and outcomes (revision 2 on the RTL
+and netlist, the grade and the low-power part on the RTL).
 
 | Part | Final DEF (sha256) | Sign-off | Own checks | Open |
 |---|---|---|---|---|
